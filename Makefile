@@ -1,0 +1,20 @@
+# Lyndhurst-ATC build
+.DEFAULT_GOAL := ci
+
+# A stage that fails leaves no database behind for the next call to take as done
+.DELETE_ON_ERROR:
+
+SLOW_LIBS := $(shell echo 'source flow/common/libs.tcl; puts [kit_libs slow]' | tclsh)
+
+# Each included file adds its checks to CI_TARGETS
+CI_TARGETS :=
+
+include tools/tools.mk
+include flow/bank.mk
+-include flow/top.mk
+-include tb/bench.mk
+-include $(wildcard tests/*/*.mk)
+-include model/model.mk
+
+.PHONY: ci
+ci: $(CI_TARGETS)

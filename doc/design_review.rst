@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. A second review of the plan added the cases
+R2-1 to R2-5. Each row gives the failing case, its severity, the fix now in
+:doc:`plan` and :doc:`interface`, and the test or run that covers it.
+Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A full region whose page 0 PA is 2 MB aligned but whose VA is in the
+       upper half was promoted, and lookups then returned a PA 1 MB off.
+       Promotion into a 2 MB entry with another PA, or extension with other
+       permissions, also gave wrong hits.
+     - serious
+     - Promote only when ``pa_base[4:0]`` equals ``{VA[20], 4'b0000}`` and the
+       2 MB entry is absent or has the same PA and permissions. Extend only with
+       equal permissions.
+     - ``test=fills``, each condition with both outcomes, checked against the
+       reference model
+   * - DR-2
+     - A slot held only VA[15:0], so a hit found only in the 1 GB entries had
+       no VA[29:16], and a miss had no address for the miss port.
+     - serious
+     - The slot holds the context and the whole VA. The bank returns only the
+       slot number, hit, PA and permissions.
+     - ``test=fills`` (1 GB hits at varied VA[29:16]); every run checks each
+       miss on the miss port
+   * - DR-3
+     - Four lookups a cycle and a fill every cycle could not run together,
+       because one ordered stream let a busy bank stall fills for every bank.
+     - moderate
+     - An operation FIFO in each bank, a read-modify-write of at most four
+       cycles, fills aimed at banks without lookups in that window.
+     - ``test=workload`` (``FIGURE lookups_per_cycle`` and the fill rate)
+   * - DR-4
+     - ``inv_done`` could pulse before an earlier lookup returned a stale 1 GB
+       hit while the banks were off, and a narrow invalidation could be
+       acknowledged ahead of a wide earlier one.
+     - serious
+     - One rule in every power state: every targeted bank done, every earlier
+       invalidation acknowledged, every lookup transferred so far answered.
+     - Murphi models (``make model``); ``test=inval`` and ``test=power``
+   * - DR-5
+     - A six-cycle (port, bank) credit loop let a queue of depth 4 carry only
+       0.67 lookups a cycle, and a two-entry result buffer capped a bank at 0.4.
+     - moderate
+     - Queue depth 8 and result buffers of 8, with both loops in :doc:`plan`.
+     - ``test=workload``; ``test=stream`` (one port into one bank)
+   * - DR-6
+     - A power-up written soon after a power-down saw the old ``pwr_good`` high
+       and opened the clamps onto a rail that was still switching off.
+     - serious
+     - Four-phase handshake: power-down ends only when ``pwr_good`` is seen
+       low, and power-up waits for it to rise again.
+     - ``test=power`` with a slow regulator model; the four-state power
+       simulation of the final netlist
+   * - DR-7
+     - A loss of ``pwr_good`` while on let unknowns through the clamps, left
+       credits and slots held for good, and blocked ``inv_done``.
+     - serious
+     - The clamps close on a rail loss, bank-held slots are answered as misses,
+       credits are restored with the bank reset, and pending bank invalidation
+       work is dropped. See also R2-3.
+     - ``test=rail_loss``; the four-state power simulation with unknowns on
+       the bank outputs
+   * - DR-8
+     - A ready output with a synchronous reset stayed high at the first edge of
+       a reset, so a request was counted as accepted and then dropped.
+     - serious
+     - Ready outputs are cleared asynchronously by their reset synchroniser.
+     - ``test=reset`` on ``rst_n``, ``presetn`` and both, in mid-traffic
+   * - DR-9
+     - An invalidation walk kept finding a set that held entries outside its
+       range, because find-first-set on the occupancy bitmap does not advance.
+     - serious
+     - The walk runs on a copy of the bitmap taken at its start and clears
+       each bit as it visits the set.
+     - ``test=inval`` (range and context over sets with other contexts); the
+       bank pipeline model
+   * - DR-10
+     - The E6 to E7 cycle held the clamp, an eight-way arbitration, the 8:1
+       select and the slot join, about 1,055 ps against 941 ps.
+     - serious
+     - The slot join, class priority and PA assembly move to E7 to E8.
+     - Placed timing of the top at the slow corner (runs/)
+   * - DR-11
+     - The strap mesh would drop 2.4% to 3.0% in the top alone against a top
+       share of 1.6%.
+     - serious
+     - The split is 2.0% top and 0.4% partition, feed points lie over each
+       bump's pad, and the M8 and M9 mesh is sized from the bump current.
+     - Sign-off ``ir`` at both levels, fed at the bump pads (full pass)
+   * - DR-12
+     - A count of the top's tables gives 23,000 to 32,000 cells against an
+       estimate of 17,000.
+     - moderate
+     - Clock-gated table writes; the planned size is corrected after the
+       first synthesis if the count confirms it.
+     - Cell counts at the first synthesis (runs/)
+   * - R2-1
+     - A fill waiting at its port while a bank FIFO is full can be overtaken by
+       a later invalidation and write back the old translation.
+     - serious
+     - Interface rule: the agent raises ``inv_valid`` only when every fill that
+       it offered earlier has been transferred.
+     - Testbench assertion on the agent in every run; Murphi message model
+   * - R2-2
+     - Nothing said what happens when the miss port is busy, and a stall there
+       could deadlock with ``inv_done``.
+     - serious
+     - The slot keeps the context and VA, the miss response returns at once,
+       and the slot is freed when the miss port takes the address.
+       ``inv_done`` waits only for responses.
+     - ``test=missbp``; Murphi message model
+   * - R2-3
+     - The raw ``pwr_good`` in the clamp enable reaches the clamp gates at
+       different times and can pass a hit with a partly clamped PA.
+     - serious
+     - The clamps close only from a core-clock register behind the
+       ``pwr_good`` synchroniser. The regulator lowers ``pwr_good`` at least
+       20 ns before the rail leaves tolerance and holds it low for 10 ns.
+     - ``test=rail_loss``; timing sign-off of the clamp enable paths
+   * - R2-4
+     - The ``inv_done`` snapshot missed a lookup in its first cycle, so a stale
+       1 GB hit could follow ``inv_done`` with the banks off.
+     - serious
+     - The snapshot includes the slots allocated on the same edge and is taken
+       no earlier than the cycle after the 1 GB clear.
+     - ``test=inval`` with the banks off; bank pipeline model
+   * - R2-5
+     - Scan shift toggles ``pwr_off_req`` and can switch the partitions off
+       during test.
+     - serious
+     - The ``pwr_off_req`` register is held at 0 through its data input while
+       ``test_mode`` is high and is left out of the scan chains.
+     - ``test=apb`` (test mode with ``scan_en`` toggling); the scan shift
+       simulation

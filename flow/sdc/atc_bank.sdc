@@ -1,0 +1,68 @@
+# Bank partition constraints, in ps and fF
+source /opt/signoff/sdc.tcl
+
+if {[info exists SIGNOFF_MODE]} {
+  set mode $SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+set test_ports [get_ports {test_mode scan_en}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set data_inputs [get_ports {rst_n lk_valid* lk_slot* lk_ctx* lk_va* lk_set64* lk_set2m* res_credit op_valid op_kind* op_ctx* op_va* op_pa* op_perm* op_pages*}]
+set data_outputs [get_ports {lk_pop* res_valid res_port* res_slot* res_hit res_pa* res_perm* op_pop inv_fin init_done}]
+
+# clk
+if {$mode eq "scan_shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 941 [get_ports clk]
+}
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+# The flow leaves them free, so that shift paths get hold repair along with the functional ones.
+if {$mode eq "scan_shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::env(FLOW_TEST_FREE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port environment
+# Views for the top are written without drivers, since the top's own cells drive these ports.
+if {![info exists ::env(FLOW_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Partition budgets
+# Every input is registered inside and every output leaves from a register, so the top keeps
+# the larger share of the cycle on both sides.
+set outside [at_mean_arrival clk]
+if {$mode eq "scan_shift"} {
+  set_input_delay {*}$outside -max 4000 [concat $data_inputs $test_ports $scan_inputs]
+  set_input_delay {*}$outside -min 0 [concat $data_inputs $test_ports $scan_inputs]
+  set_output_delay {*}$outside -max 4000 [concat $data_outputs $scan_outputs]
+  set_output_delay {*}$outside -min 0 [concat $data_outputs $scan_outputs]
+} else {
+  set_input_delay {*}$outside -max 550 [concat $data_inputs $test_ports $scan_inputs]
+  set_input_delay {*}$outside -min 0 [concat $data_inputs $test_ports $scan_inputs]
+  set_output_delay {*}$outside -max 650 [concat $data_outputs $scan_outputs]
+  set_output_delay {*}$outside -min 0 [concat $data_outputs $scan_outputs]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]

@@ -1,0 +1,43 @@
+# Bank partition sign-off
+include = "signoff/atc_bank.limits.toml"
+design = "designs/atc_bank.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/atc_bank.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/sdc/atc_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[files]
+synth = "build/bank/synth/synth.v"
+def = "build/bank/final.def"
+gds = "build/bank/final.gds"
+
+# Partition budgets: the top keeps 550 ps before each input and 650 ps after each output
+[[timing.port]]
+name = ["rst_n", "lk_valid*", "lk_slot*", "lk_ctx*", "lk_va*", "lk_set64*", "lk_set2m*", "res_credit", "op_*",
+        "lk_pop*", "res_*", "inv_fin", "init_done", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
