@@ -6,6 +6,9 @@ LAYOUT := laypnr -exit -no_init -no_splash -threads $(THREADS)
 EQUIVALENCE := eqcheck
 SIGNOFF := signoff
 
+# Four-state simulation of a file list: $(FOUR_STATE_SIM) -f LIST --top TOP PLUSARGS
+FOUR_STATE_SIM := poppy sim --timescale 1ns/1ps
+
 # Synthesis of one level: $(call synthesize,TOP,RTL FILES,SDC,FOLDER)
 synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_RESET=rst_n \
   SYNTH_THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl > $(4)/synth.log 2>&1 \
