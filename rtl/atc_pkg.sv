@@ -46,7 +46,7 @@ package atc_pkg;
 
   // Region entry, one way of a 256x128 word
   typedef struct packed {
-    logic [17:0] unused;
+    logic [18:0] unused;
     logic [PERM_W-1:0] perm;
     logic [15:0] mask;
     logic [35:0] pa_base;
