@@ -384,7 +384,14 @@ alone.
 1 GB fill (``fill_size`` = 2), into the top's 16 entries: an entry of the same
 context and VA[56:30] is overwritten with PA[51:30] (``fill_pa[35:14]``) and the
 permissions. Otherwise the lowest free entry is written, or, with none free, the
-entry named by a 4-bit replacement pointer, which then advances by one.
+entry named by a 4-bit replacement pointer, which then advances by one. The top
+visits one entry a cycle, so a 1 GB fill or invalidation takes up to 16 cycles
+and holds later fills and invalidations behind it.
+
+A lookup records which 1 GB entry it hit and reads that entry again when its
+response is formed. If a fill or invalidation changes the entry in between, the
+response shows the entry's new state: the new address for the same page, or a
+miss (or the bank's hit) when the entry now holds another page or none.
 
 A fill with ``fill_size`` = 3 is accepted and has no effect. Fills accepted while
 the banks are off, powering down or clearing are accepted, and those for the
@@ -412,11 +419,19 @@ is freed when its mask becomes empty, so a range can split a region or a 2 MB
 page. A 1 GB entry is removed as soon as any page of it lies in the range.
 
 ``inv_done`` pulses once for each accepted invalidation, in acceptance order.
-The pulse for invalidation I comes when every bank has applied I, every earlier
-invalidation has pulsed, and every lookup transferred before the pulse has
-returned its response. After the pulse, no lookup returns a translation that I
-removed, unless a fill accepted after I wrote it again. The same rule holds
-while the banks are off, when the top alone applies I.
+The pulse for invalidation I comes when every bank that I targets has applied
+I, every earlier invalidation has pulsed, and every lookup that could still
+return a translation that I removed has returned its response. The block finds
+those lookups from a snapshot of its busy slots, taken once the banks have
+finished and at least one cycle after I cleared the 1 GB entries, and including
+the slots allocated at the same edge. Lookups transferred after the snapshot
+already see the state after I, so the pulse does not wait for them. After the
+pulse, no lookup returns a translation that I removed, unless a fill accepted
+after I wrote it again. The same rule holds while the banks are off, when the
+top alone applies I.
+
+A range invalidation with ``inv_pages`` = 0 removes nothing but still goes to
+every bank, so its pulse can serve as a fence for earlier fills.
 
 Because each bank applies its fills and invalidations in acceptance order,
 ``inv_done`` for an invalidation that goes to every bank (any scope other than a
@@ -507,13 +522,32 @@ miss, the bank part of every held invalidation is dropped, and the block sets
 ``STATUS.RAIL_ERR``. It then continues as from power-up step 1.
 
 After ``rst_n`` the block starts power-up at step 1 if ``CTRL.BANKS_ON`` is set,
-which is its reset value.
+which is its reset value, and otherwise runs power-down steps 3 and 4.
+
+A request that arrives during the opposite sequence is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state when BANKS_ON changes
+     - outcome
+   * - DRAIN or POWER_DOWN, set
+     - power-down finishes, then power-up starts
+   * - POWER_UP, cleared
+     - the block waits for ``pwr_good`` high, then powers down
+   * - CLEAR, or stopped with INIT_ERR, cleared
+     - power-down starts at once
+
+On a rail loss, results that the top has already taken into its result
+buffers are dropped and their lookups answered as misses, except a result
+already selected for its response at the edge of the loss.
 
 Registers
 ---------
 
 The APB port has no wait states: ``apb_pready`` is high in every access phase.
-Unmapped addresses read 0 and set ``apb_pslverr``. Writes to read-only
+Reads and writes of unmapped addresses set ``apb_pslverr``, and such reads
+return 0. Writes to read-only
 registers are ignored without an error.
 
 .. list-table::
@@ -538,8 +572,9 @@ registers are ignored without an error.
      - bits 2:0 STATE (0 OFF, 1 POWER_UP, 2 CLEAR, 3 ON, 4 DRAIN, 5 POWER_DOWN),
        bit 4 PWR_GOOD (synchronised), bit 8 RAIL_ERR, bit 9 INIT_ERR
 
-STATUS is synchronised into ``pclk`` and can lag the core by four ``pclk``
-cycles. A change of CTRL reaches the core within four core cycles.
+STATUS is synchronised into ``pclk`` and can lag the core by five ``pclk``
+cycles. A STATE value caught while it changes is ignored, so a read shows
+either the old or the new state. A change of CTRL reaches the core within four core cycles.
 
 Resets
 ------

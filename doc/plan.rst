@@ -88,7 +88,8 @@ E8, and the requester samples it at E9, so a lookup without bank conflict takes
      - top
      - slot read, bank hit before 1 GB hit, PA assembly; response register
 
-A slot holds the tag, context, VA[56:0] and the 1 GB result. The bank returns
+A slot holds the tag, context, VA[56:0] and the number of the 1 GB entry that
+the lookup hit, which the response reads again at E7 to E8. The bank returns
 only the slot number, hit, PA[51:16] and permissions. A miss keeps its slot until
 the miss port has taken ``{ctx, VA[56:16]}`` from it.
 
@@ -109,9 +110,12 @@ path crosses it.
 * Operation credits: the sequencer counts free entries of each bank's
   operation FIFO, ``OP_FIFO_DEPTH`` = 4.
 
-``reqP_ready`` is registered. It is high when the port has a free slot and
-every one of its eight queue credits is non-zero, counting the transfer that
-the same edge may take.
+``reqP_ready`` is registered. When no transfer happens at an edge it is set
+for the next cycle if the port has a free slot and every one of its eight queue
+credits is non-zero. When a transfer happens, it needs three free slots and two
+credits in every queue, because the transfer's own bank is not known in time.
+``fill_ready`` comes from a two-entry queue, and ``inv_ready`` is low while an
+invalidation waits in the sequencer's input register.
 
 Partition interface
 -------------------
@@ -219,8 +223,14 @@ only: it copies the occupancy bitmap (256 region sets and 64 2 MB sets, kept as
 20 groups of 16 with a group word) when it starts, picks the first set with a
 find-first-set on the group word and then on the group, and clears the set's
 bit in the copy when it visits it. After ``rst_n`` the engine writes zero to every
-word, 256 cycles with the three macros in parallel, and then raises
-``init_done``.
+word, the 256 region sets and then the 64 2 MB sets, in 320 cycles, and then
+raises ``init_done``. Operation codes 6 and 7 act as 5.
+
+``op_pop`` pulses when an operation moves from the FIFO into the engine, so a
+bank holds up to five operations. The read and the write of a
+read-modify-write each wait for a free macro cycle under the 16-cycle rule.
+A read-modify-write takes four cycles from read to write when no lookups
+compete, and a walk spends one more cycle copying the bitmap.
 
 Top units
 ---------
@@ -261,6 +271,9 @@ Top units
    * - ``atc_reset_sync``
      - reset synchroniser, asserted asynchronously
 
-Bank units: ``atc_bank``, ``atc_bank_queue``, ``atc_bank_lookup``,
-``atc_bank_maint``, ``atc_walk_bitmap``, ``atc_sram_256x128`` and
-``atc_sram_64x256``.
+Bank units: ``atc_bank``, ``atc_bank_queue`` (lookup queues and the
+operation FIFO), ``atc_bank_lookup``, ``atc_bank_maint``, ``atc_bank_merge``
+(the fill and invalidation merge of one set), ``atc_bank_range`` (the pages of
+an entry inside a range), ``atc_walk_bitmap``, ``atc_sram_256x128`` and
+``atc_sram_64x256``. The top also uses ``atc_inv_tracker`` (invalidations
+waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
