@@ -1,0 +1,58 @@
+# Top-level sign-off
+include = ["signoff/lyndhurst_atc.limits.toml", "signoff/lyndhurst_atc.sources.toml"]
+design = "designs/lyndhurst_atc.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lyndhurst_atc.sdc"]
+
+[[mode]]
+name = "banks_off"
+sdc = ["flow/sdc/lyndhurst_atc.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/sdc/lyndhurst_atc.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "atc_bank"
+lef = "build/bank/views/atc_bank.lef"
+gds = "build/bank/final.gds"
+lib = { slow = "build/bank/views/atc_bank_slow.lib", typical = "build/bank/views/atc_bank_typical.lib", fast = "build/bank/views/atc_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after the first global placement"
+
+# Crossings named by the specification
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "banks_off"]
+reason = "both resets are asserted asynchronously and released through reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+reason = "the regulator's rail status is asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_banks_on", "u_apb_regs.ctrl_err_clr"]
+reason = "CTRL levels cross from pclk into the core clock"

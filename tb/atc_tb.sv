@@ -1,0 +1,2105 @@
+// Lyndhurst-ATC top-level testbench
+module atc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import atc_ref_model_pkg::*;
+  import atc_scoreboard_pkg::*;
+
+  // Register map
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CTRL = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [31:0] ID_VALUE = 32'h4154_4331;
+
+  // STATUS.STATE
+  localparam int STATE_OFF = 0;
+  localparam int STATE_CLEAR = 2;
+  localparam int STATE_ON = 3;
+
+  // Reset lengths
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam real APB_RESET_NS = 40.0;
+  localparam real PCLK_PERIOD_NS = 10.0;
+
+  // Traffic modes
+  localparam int LOOK_IDLE = 0;
+  localparam int LOOK_RANDOM = 1;
+  localparam int LOOK_AIMED = 2;
+  localparam int LOOK_STREAM = 3;
+  localparam int LOOK_MISSES = 4;
+  localparam int FILL_IDLE = 0;
+  localparam int FILL_RANDOM = 1;
+  localparam int FILL_AIMED = 2;
+  localparam int MISS_READY = 0;
+  localparam int MISS_STALL = 1;
+  localparam int MISS_RANDOM = 2;
+
+  localparam bit [15:0] FENCE_CTX = 16'hfe5c;
+
+  // Clocks and resets
+  real period_ns = 0.941;
+  real clk_high_ns = 0.470;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  longint cycle = 0;
+
+  // Ports of the block
+  logic [3:0] req_valid = '0;
+  logic [7:0] req_tag [4] = '{default: '0};
+  logic [15:0] req_ctx [4] = '{default: '0};
+  logic [56:0] req_va [4] = '{default: '0};
+  wire [3:0] req_ready;
+  wire [3:0] rsp_valid;
+  wire [7:0] rsp_tag [4];
+  wire [3:0] rsp_hit;
+  wire [51:0] rsp_pa [4];
+  wire [3:0] rsp_perm [4];
+  wire miss_valid;
+  wire [15:0] miss_ctx;
+  wire [40:0] miss_va;
+  logic miss_ready = 1'b0;
+  logic fill_valid = 1'b0;
+  logic [15:0] fill_ctx = '0;
+  logic [40:0] fill_va = '0;
+  logic [35:0] fill_pa = '0;
+  logic [3:0] fill_perm = '0;
+  logic [1:0] fill_size = '0;
+  wire fill_ready;
+  logic inv_valid = 1'b0;
+  logic [15:0] inv_ctx = '0;
+  logic [40:0] inv_va = '0;
+  logic [20:0] inv_pages = '0;
+  logic [1:0] inv_scope = '0;
+  wire inv_ready;
+  wire inv_done;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire pwr_off_req;
+  wire pwr_good;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  // Regulator
+  logic rail_loss = 1'b0;
+  int regulator_min_ns = 50;
+  int regulator_max_ns = 500;
+  wire rail_ok;
+
+  lyndhurst_atc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .req0_valid   (req_valid[0]),
+    .req0_tag     (req_tag[0]),
+    .req0_ctx     (req_ctx[0]),
+    .req0_va      (req_va[0]),
+    .req0_ready   (req_ready[0]),
+    .req1_valid   (req_valid[1]),
+    .req1_tag     (req_tag[1]),
+    .req1_ctx     (req_ctx[1]),
+    .req1_va      (req_va[1]),
+    .req1_ready   (req_ready[1]),
+    .req2_valid   (req_valid[2]),
+    .req2_tag     (req_tag[2]),
+    .req2_ctx     (req_ctx[2]),
+    .req2_va      (req_va[2]),
+    .req2_ready   (req_ready[2]),
+    .req3_valid   (req_valid[3]),
+    .req3_tag     (req_tag[3]),
+    .req3_ctx     (req_ctx[3]),
+    .req3_va      (req_va[3]),
+    .req3_ready   (req_ready[3]),
+    .rsp0_valid   (rsp_valid[0]),
+    .rsp0_tag     (rsp_tag[0]),
+    .rsp0_hit     (rsp_hit[0]),
+    .rsp0_pa      (rsp_pa[0]),
+    .rsp0_perm    (rsp_perm[0]),
+    .rsp1_valid   (rsp_valid[1]),
+    .rsp1_tag     (rsp_tag[1]),
+    .rsp1_hit     (rsp_hit[1]),
+    .rsp1_pa      (rsp_pa[1]),
+    .rsp1_perm    (rsp_perm[1]),
+    .rsp2_valid   (rsp_valid[2]),
+    .rsp2_tag     (rsp_tag[2]),
+    .rsp2_hit     (rsp_hit[2]),
+    .rsp2_pa      (rsp_pa[2]),
+    .rsp2_perm    (rsp_perm[2]),
+    .rsp3_valid   (rsp_valid[3]),
+    .rsp3_tag     (rsp_tag[3]),
+    .rsp3_hit     (rsp_hit[3]),
+    .rsp3_pa      (rsp_pa[3]),
+    .rsp3_perm    (rsp_perm[3]),
+    .miss_valid   (miss_valid),
+    .miss_ctx     (miss_ctx),
+    .miss_va      (miss_va),
+    .miss_ready   (miss_ready),
+    .fill_valid   (fill_valid),
+    .fill_ctx     (fill_ctx),
+    .fill_va      (fill_va),
+    .fill_pa      (fill_pa),
+    .fill_perm    (fill_perm),
+    .fill_size    (fill_size),
+    .fill_ready   (fill_ready),
+    .inv_valid    (inv_valid),
+    .inv_ctx      (inv_ctx),
+    .inv_va       (inv_va),
+    .inv_pages    (inv_pages),
+    .inv_scope    (inv_scope),
+    .inv_ready    (inv_ready),
+    .inv_done     (inv_done),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .pwr_off_req  (pwr_off_req),
+    .pwr_good     (pwr_good),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  atc_regulator u_regulator (
+    .pwr_off_req  (pwr_off_req),
+    .loss         (rail_loss),
+    .min_delay_ns (regulator_min_ns),
+    .max_delay_ns (regulator_max_ns),
+    .pwr_good     (pwr_good),
+    .rail_ok      (rail_ok)
+  );
+
+  atc_scoreboard scoreboard;
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned rand32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(rand32() % 32'(limit));
+  endfunction
+
+  function automatic bit [63:0] rand64();
+    return {rand32(), rand32()};
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Addresses aimed through the hash
+
+  function automatic bit [56:0] aim_bank(bit [56:0] va, bit [15:0] ctx, int bank);
+    bit [2:0] target;
+    target = 3'(bank);
+    for (int i = 0; i < 3; i++) begin
+      va[21 + i] = target[i] ^ va[24 + i] ^ va[27 + i] ^ ctx[i];
+    end
+    return va;
+  endfunction
+
+  // region is {VA[20], region set bit}
+  function automatic bit [56:0] aim_set(bit [56:0] va, bit [15:0] ctx, int bank, int set2m, int region);
+    bit [5:0] target;
+    bit [1:0] region_bits;
+    target = 6'(set2m);
+    region_bits = 2'(region);
+    va[20] = region_bits[1];
+    va[29] = region_bits[0] ^ ctx[9];
+    for (int j = 0; j < 6; j++) begin
+      va[30 + j] = target[j] ^ va[36 + j] ^ va[42 + j] ^ ctx[3 + j];
+    end
+    return aim_bank(va, ctx, bank);
+  endfunction
+
+  function automatic bit [56:0] page_va(bit [56:0] va, int page);
+    return {va[56:16] + 41'(page), 16'h0000};
+  endfunction
+
+  function automatic bit [15:0] test_ctx();
+    bit [15:0] ctx;
+    ctx = 16'(rand32());
+    if (ctx == FENCE_CTX) begin
+      ctx = ~ctx;
+    end
+    return ctx;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Agents: queues the tests fill, and the offers on the ports
+
+  lookup_item_t look_queue [4][$];
+  op_t op_queue [$];
+
+  bit look_offer [4] = '{default: 0};
+  lookup_item_t look_item [4];
+  bit look_taken [4] = '{default: 0};
+  bit [7:0] next_tag [4] = '{default: '0};
+  bit fill_offer = 0;
+  op_t fill_item;
+  bit fill_taken = 0;
+  bit fill_offered_earlier = 0;
+  bit inv_offer = 0;
+  op_t inv_item;
+  bit inv_taken = 0;
+
+  // In strict order each fill or invalidation waits for the one before it to be taken
+  bit strict_order = 1;
+
+  // Generators
+  int look_mode = LOOK_IDLE;
+  int look_percent = 100;
+  int fill_mode = FILL_IDLE;
+  int fill_percent = 100;
+  int inv_per_mille = 0;
+  int miss_mode = MISS_READY;
+  int miss_stall_left = 0;
+  bit bank_fills_paused = 0;
+  int aimed_bank [4] = '{0, 1, 2, 3};
+  int fill_banks [4] = '{4, 5, 6, 7};
+  int fill_bank_turn = 0;
+  int stream_port = 0;
+  int stream_bank = 0;
+  int miss_turn [4] = '{default: 0};
+
+  // Engine state
+  bit engine_on = 0;
+  bit judging = 0;
+  bit core_was_running = 0;
+  bit apb_was_running = 0;
+  int core_edges_in_reset = 0;
+  int core_edges_since_release = 100;
+  int pclk_edges_in_reset = 0;
+  int pclk_edges_since_release = 100;
+  longint look_transfers [4] = '{default: 0};
+  longint fill_transfers = 0;
+  longint last_look_edge [4] = '{default: -1};
+  longint last_fill_edge = -1;
+  longint last_inv_edge = -1;
+  longint watchdog_ns = 50000;
+  string test_name = "random";
+  int seed = 1;
+  int power_cycle = 0;
+
+  // ---------------------------------------------------------------------------
+  // Universe of the random traffic: few contexts and pages, so that sets collide
+
+  bit [15:0] universe_ctx [4];
+  bit [26:0] universe_giga [4];
+  bit [8:0] universe_2m [8];
+  bit [21:0] universe_pa [4][4];
+  bit [3:0] universe_perm [4][4];
+
+  function automatic void make_universe();
+    bit [15:0] ctx;
+    bit [26:0] giga;
+    ctx = test_ctx();
+    universe_ctx[0] = ctx;
+    universe_ctx[1] = ctx ^ 16'h8400;
+    universe_ctx[2] = test_ctx();
+    universe_ctx[3] = test_ctx();
+    giga = 27'(rand32());
+    universe_giga[0] = giga;
+    universe_giga[1] = giga ^ 27'h0140000;
+    universe_giga[2] = 27'(rand32());
+    universe_giga[3] = 27'(rand32());
+    for (int m = 0; m < 8; m++) begin
+      universe_2m[m] = 9'(rand32());
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 4; g++) begin
+        universe_pa[c][g] = 22'(rand32());
+        universe_perm[c][g] = 4'(rand32());
+      end
+    end
+  endfunction
+
+  function automatic bit [56:0] universe_va(int giga, int two_meg, int page);
+    return {universe_giga[giga], universe_2m[two_meg], 5'(page), 16'(rand32())};
+  endfunction
+
+  // Fill of one page of the universe: mostly the canonical translation, so that regions extend and promote
+  function automatic op_t universe_fill(int ctx_index, int giga, int two_meg, int page, bit [1:0] size);
+    op_t op;
+    bit [56:0] va;
+    op = '{kind: OP_FILL, default: 0};
+    va = universe_va(giga, two_meg, page);
+    op.ctx = universe_ctx[ctx_index];
+    op.va = va[56:16];
+    op.pa = {universe_pa[ctx_index][giga], va[29:16]};
+    op.perm = universe_perm[ctx_index][giga];
+    op.size = size;
+    if (chance(10)) begin
+      op.pa = op.pa + 36'(1 + random_below(3));
+    end else if (chance(6)) begin
+      op.pa = 36'(rand64());
+    end
+    if (chance(8)) begin
+      op.perm = 4'(rand32());
+    end
+    return op;
+  endfunction
+
+  function automatic lookup_item_t plain_lookup(bit [15:0] ctx, bit [56:0] va);
+    lookup_item_t item;
+    item.ctx = ctx;
+    item.va = va;
+    item.has_expect = 0;
+    item.expected = '0;
+    return item;
+  endfunction
+
+  function automatic lookup_item_t random_lookup();
+    if (chance(85)) begin
+      return plain_lookup(universe_ctx[random_below(4)], universe_va(random_below(4), random_below(8), random_below(32)));
+    end
+    return plain_lookup(test_ctx(), 57'(rand64()));
+  endfunction
+
+  function automatic void random_fill_burst();
+    int ctx_index;
+    int giga;
+    int two_meg;
+    int half;
+    op_t op;
+    ctx_index = random_below(4);
+    giga = random_below(4);
+    two_meg = random_below(8);
+    half = random_below(2);
+
+    // a whole region in page order, which promotes
+    if (chance(5)) begin
+      for (int page = 0; page < 16; page++) begin
+        op = universe_fill(ctx_index, giga, two_meg, 16 * half + page, 2'd0);
+        op.pa = {universe_pa[ctx_index][giga], universe_2m[two_meg], 5'(16 * half + page)};
+        op.perm = universe_perm[ctx_index][giga];
+        op_queue.push_back(op);
+      end
+      return;
+    end
+
+    case (random_below(20))
+      0, 1, 2: op_queue.push_back(universe_fill(ctx_index, giga, two_meg, random_below(32), 2'd1));
+      3: op_queue.push_back(universe_fill(ctx_index, giga, two_meg, random_below(32), 2'd2));
+      4: op_queue.push_back(universe_fill(ctx_index, giga, two_meg, random_below(32), 2'd3));
+      default: op_queue.push_back(universe_fill(ctx_index, giga, two_meg, random_below(32), 2'd0));
+    endcase
+  endfunction
+
+  function automatic op_t range_inv(bit [15:0] ctx, bit [56:0] va, int pages);
+    op_t op;
+    op = '{kind: OP_INV, default: 0};
+    op.ctx = ctx;
+    op.va = va[56:16];
+    op.pages = 21'(pages);
+    op.scope = 2'd0;
+    return op;
+  endfunction
+
+  function automatic op_t scope_inv(bit [15:0] ctx, bit [1:0] scope);
+    op_t op;
+    op = '{kind: OP_INV, default: 0};
+    op.ctx = ctx;
+    op.va = 41'(rand64());
+    op.pages = 21'(rand32());
+    op.scope = scope;
+    return op;
+  endfunction
+
+  function automatic op_t random_inv();
+    int pages;
+    bit [56:0] va;
+    case (random_below(20))
+      0: return scope_inv(universe_ctx[random_below(4)], 2'd1);
+      1: return scope_inv(16'(rand32()), chance(50) ? 2'd2 : 2'd3);
+      default: begin
+        va = universe_va(random_below(4), random_below(8), random_below(32));
+        case (random_below(10))
+          0: pages = 0;
+          1, 2: pages = 1 + random_below(512);
+          3: pages = 16384 + random_below(2097152 - 16384);
+          4, 5: pages = 1 + random_below(32);
+          default: pages = 1 + random_below(4);
+        endcase
+        return range_inv(universe_ctx[random_below(4)], page_va(va, -random_below(4)), pages);
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Aimed traffic: pools of translations known to be filled, per bank
+
+  lookup_item_t pool [8][$];
+
+  function automatic lookup_item_t aimed_lookup(int bank);
+    lookup_item_t item;
+    bit [15:0] ctx;
+    if (pool[bank].size() > 0 && chance(90)) begin
+      item = pool[bank][random_below(pool[bank].size())];
+      item.va[15:0] = 16'(rand32());
+      return item;
+    end
+    ctx = test_ctx();
+    return plain_lookup(ctx, aim_bank(57'(rand64()), ctx, bank));
+  endfunction
+
+  function automatic op_t aimed_fill(int bank);
+    op_t op;
+    bit [56:0] va;
+    op = '{kind: OP_FILL, default: 0};
+    op.ctx = universe_ctx[random_below(4)];
+    va = aim_bank({universe_giga[random_below(4)], 30'(rand32())}, op.ctx, bank);
+    op.va = va[56:16];
+    op.pa = 36'(rand64());
+    op.perm = 4'(rand32());
+    op.size = chance(80) ? 2'd0 : 2'd1;
+    pool[bank].push_back(plain_lookup(op.ctx, va));
+    return op;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Generators, one call a cycle
+
+  function automatic void generate_traffic();
+    for (int p = 0; p < 4; p++) begin
+      if (look_queue[p].size() == 0 && chance(look_percent)) begin
+        case (look_mode)
+          LOOK_RANDOM: look_queue[p].push_back(random_lookup());
+          LOOK_AIMED: look_queue[p].push_back(aimed_lookup(aimed_bank[p]));
+          LOOK_STREAM: begin
+            if (p == stream_port) begin
+              look_queue[p].push_back(aimed_lookup(stream_bank));
+            end
+          end
+          LOOK_MISSES: begin
+            bit [15:0] ctx;
+            ctx = test_ctx();
+            look_queue[p].push_back(plain_lookup(ctx, aim_bank(57'(rand64()), ctx, p + 4 * miss_turn[p])));
+            miss_turn[p] = 1 - miss_turn[p];
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (op_queue.size() == 0 && !bank_fills_paused && chance(fill_percent)) begin
+      case (fill_mode)
+        FILL_RANDOM: random_fill_burst();
+        FILL_AIMED: begin
+          op_queue.push_back(aimed_fill(fill_banks[fill_bank_turn]));
+          fill_bank_turn = (fill_bank_turn + 1) % 4;
+        end
+        default: ;
+      endcase
+    end
+    if (inv_per_mille > 0 && random_below(1000) < inv_per_mille && op_queue.size() < 2) begin
+      op_queue.push_back(random_inv());
+    end
+  endfunction
+
+  function automatic void drive_miss_ready();
+    case (miss_mode)
+      MISS_READY: miss_ready = 1'b1;
+      MISS_STALL: miss_ready = 1'b0;
+      default: begin
+        if (miss_stall_left > 0) begin
+          miss_stall_left--;
+          miss_ready = 1'b0;
+        end else if (random_below(1000) < 2) begin
+          miss_stall_left = random_below(200);
+          miss_ready = 1'b0;
+        end else begin
+          miss_ready = chance(80);
+        end
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Checks of outputs
+
+  function automatic void check_known();
+    if ($isunknown({req_ready, rsp_valid, miss_valid, fill_ready, inv_ready, inv_done, pwr_off_req})) begin
+      scoreboard.error({$sformatf("unknown control output: ready %b rsp_valid %b miss_valid %b", req_ready, rsp_valid,
+                                  miss_valid),
+                        $sformatf(" fill_ready %b inv_ready %b inv_done %b pwr_off_req %b", fill_ready, inv_ready,
+                                  inv_done, pwr_off_req)});
+    end
+  endfunction
+
+  function automatic bit readies_low();
+    return req_ready === 4'b0000 && fill_ready === 1'b0 && inv_ready === 1'b0;
+  endfunction
+
+  function automatic bit core_outputs_low();
+    bit low;
+    low = rsp_valid === 4'b0000 && miss_valid === 1'b0 && inv_done === 1'b0 && pwr_off_req === 1'b0;
+    low = low && rsp_hit === 4'b0000 && miss_ctx === '0 && miss_va === '0;
+    for (int p = 0; p < 4; p++) begin
+      low = low && rsp_tag[p] === '0 && rsp_pa[p] === '0 && rsp_perm[p] === '0;
+    end
+    return low;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Engine: at each falling edge of clk, observe what the next rising edge samples, then drive
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      core_edges_in_reset <= core_edges_in_reset + 1;
+    end else begin
+      core_edges_since_release <= core_edges_since_release + 1;
+      core_was_running <= core_was_running || core_edges_since_release >= 3;
+    end
+    if (judging && !rst_n && (core_was_running || core_edges_in_reset >= 1) && !readies_low()) begin
+      scoreboard.error("a ready is high at an edge during rst_n");
+    end
+  end
+
+  always @(negedge clk) begin
+    if (engine_on) begin
+      engine_step();
+    end
+  end
+
+  function automatic void engine_step();
+    longint at_edge;
+    at_edge = cycle + 1;
+
+    // reset
+    if (!rst_n) begin
+      if (judging && (core_was_running || core_edges_in_reset >= 1) && !readies_low()) begin
+        scoreboard.error("a ready is high during rst_n");
+      end
+      if (judging && core_edges_in_reset >= 1 && !core_outputs_low()) begin
+        scoreboard.error("an output is not low during rst_n");
+      end
+      return;
+    end
+    if (!judging || test_mode) begin
+      return;
+    end
+    check_known();
+    if (core_edges_since_release < 3 && !readies_low()) begin
+      scoreboard.error($sformatf("a ready rose %0d edges after rst_n was released", core_edges_since_release));
+    end
+
+    // outputs sampled at the coming edge
+    for (int p = 0; p < 4; p++) begin
+      if (rsp_valid[p]) begin
+        if ($isunknown({rsp_tag[p], rsp_hit[p], rsp_pa[p], rsp_perm[p]})) begin
+          scoreboard.error($sformatf("port %0d: unknown response fields", p));
+        end
+        scoreboard.response(p, rsp_tag[p], rsp_hit[p], rsp_pa[p], rsp_perm[p], at_edge, rail_ok);
+      end
+    end
+    drive_miss_ready();
+    if (miss_valid && miss_ready) begin
+      if ($isunknown({miss_ctx, miss_va})) begin
+        scoreboard.error("unknown miss fields");
+      end
+      scoreboard.miss_transfer(miss_ctx, miss_va, at_edge);
+    end
+    if (inv_done) begin
+      scoreboard.inv_done(at_edge);
+    end
+    if (scoreboard.invs_held() >= 4 && inv_ready) begin
+      scoreboard.error("inv_ready is high while four invalidations are held");
+    end
+
+    // new offers
+    generate_traffic();
+    for (int p = 0; p < 4; p++) begin
+      if (look_taken[p]) begin
+        look_offer[p] = 0;
+        look_taken[p] = 0;
+      end
+      if (!look_offer[p] && look_queue[p].size() > 0) begin
+        look_item[p] = look_queue[p].pop_front();
+        look_offer[p] = 1;
+        while (scoreboard.lookup_pending(p, next_tag[p])) begin
+          next_tag[p]++;
+        end
+        req_tag[p] = next_tag[p];
+        next_tag[p]++;
+        req_ctx[p] = look_item[p].ctx;
+        req_va[p] = look_item[p].va;
+      end
+      req_valid[p] = look_offer[p];
+    end
+    if (fill_taken) begin
+      fill_offer = 0;
+      fill_taken = 0;
+    end
+    if (inv_taken) begin
+      inv_offer = 0;
+      inv_taken = 0;
+    end
+    fill_offered_earlier = fill_offer;
+    if (op_queue.size() > 0 && op_queue[0].kind == OP_FILL && !fill_offer && !(strict_order && inv_offer)) begin
+      fill_item = op_queue.pop_front();
+      fill_offer = 1;
+      fill_ctx = fill_item.ctx;
+      fill_va = fill_item.va;
+      fill_pa = fill_item.pa;
+      fill_perm = fill_item.perm;
+      fill_size = fill_item.size;
+    end
+    if (op_queue.size() > 0 && op_queue[0].kind == OP_INV && !inv_offer && !fill_offered_earlier &&
+        !(strict_order && fill_offer)) begin
+      inv_item = op_queue.pop_front();
+      inv_offer = 1;
+      inv_ctx = inv_item.ctx;
+      inv_va = inv_item.va;
+      inv_pages = inv_item.pages;
+      inv_scope = inv_item.scope;
+    end
+    fill_valid = fill_offer;
+    inv_valid = inv_offer;
+
+    // transfers at the coming edge, fill ahead of invalidation
+    for (int p = 0; p < 4; p++) begin
+      if (look_offer[p] && req_ready[p]) begin
+        scoreboard.lookup_transfer(p, req_tag[p], look_item[p], at_edge);
+        look_taken[p] = 1;
+        look_transfers[p]++;
+        last_look_edge[p] = at_edge;
+      end
+    end
+    if (fill_offer && fill_ready) begin
+      scoreboard.fill_transfer(fill_item, at_edge);
+      fill_taken = 1;
+      fill_transfers++;
+      last_fill_edge = at_edge;
+    end
+    if (inv_offer && inv_ready) begin
+      scoreboard.inv_transfer(inv_item, at_edge);
+      inv_taken = 1;
+      last_inv_edge = at_edge;
+    end
+    if (at_edge % 16 == 0) begin
+      scoreboard.trim(at_edge);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // The agent raises inv_valid only when every fill it offered earlier has been transferred
+
+  logic fill_waiting = 1'b0;
+  logic inv_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (judging && rst_n && !test_mode) begin
+      assert (!(inv_valid && !inv_waiting && fill_waiting))
+      else scoreboard.error("inv_valid raised while a fill offered earlier was not transferred");
+    end
+    fill_waiting <= fill_valid && !fill_ready;
+    inv_waiting <= inv_valid && !inv_ready;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Four-phase power handshake
+
+  logic last_off_req = 1'b0;
+  bit good_low_since_request = 0;
+  bit good_high_since_release = 1;
+
+  always @(pwr_off_req or pwr_good or test_mode or rst_n) begin
+    if (!judging || test_mode || !rst_n || $isunknown(pwr_off_req)) begin
+      good_low_since_request = 0;
+      good_high_since_release = 1;
+      last_off_req = 1'b0;
+    end else begin
+      if (pwr_off_req && !last_off_req) begin
+        assert (good_high_since_release)
+        else scoreboard.error("pwr_off_req rose before pwr_good answered the last power-up");
+        good_low_since_request = 0;
+      end
+      if (!pwr_off_req && last_off_req) begin
+        assert (good_low_since_request)
+        else scoreboard.error("pwr_off_req fell before pwr_good answered the power-down");
+        good_high_since_release = 0;
+      end
+      if (pwr_good === 1'b0) begin
+        good_low_since_request = 1;
+      end
+      if (pwr_good === 1'b1) begin
+        good_high_since_release = 1;
+      end
+      last_off_req = pwr_off_req;
+    end
+  end
+
+  // pwr_off_req is held low in test mode, from the second edge on
+  int test_mode_edges = 0;
+
+  always @(posedge clk) begin
+    if (!test_mode) begin
+      test_mode_edges <= 0;
+    end else begin
+      test_mode_edges <= test_mode_edges + 1;
+      if (test_mode_edges >= 2 && pwr_off_req !== 1'b0) begin
+        scoreboard.error("pwr_off_req is not low in test mode");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      pclk_edges_in_reset <= pclk_edges_in_reset + 1;
+      if (judging && (apb_was_running || pclk_edges_in_reset >= 1) && apb_pready !== 1'b0) begin
+        scoreboard.error("apb_pready is high at a pclk edge during presetn");
+      end
+      if (judging && pclk_edges_in_reset >= 1 && (apb_prdata !== '0 || apb_pslverr !== 1'b0)) begin
+        scoreboard.error("an APB output is not low during presetn");
+      end
+    end else begin
+      pclk_edges_since_release <= pclk_edges_since_release + 1;
+      apb_was_running <= apb_was_running || pclk_edges_since_release >= 3;
+      if (judging && pclk_edges_since_release < 3 && apb_pready !== 1'b0) begin
+        scoreboard.error($sformatf("apb_pready high at pclk edge %0d after presetn was released", pclk_edges_since_release + 1));
+      end
+    end
+  end
+
+  // done is low when presetn cut the transfer short
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit slverr, output bit done);
+    rdata = '0;
+    slverr = 1'b0;
+    done = 1'b0;
+    @(posedge pclk);
+    #1;
+    if (!presetn) begin
+      return;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #1;
+    if (!presetn) begin
+      apb_psel = 1'b0;
+      return;
+    end
+    apb_penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      if (pclk_edges_since_release >= 3) begin
+        scoreboard.error($sformatf("APB wait state at address %03h", addr));
+      end
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    done = presetn;
+    if (done && $isunknown({rdata, slverr})) begin
+      scoreboard.error($sformatf("unknown APB response at address %03h", addr));
+    end
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit expect_error = 0);
+    bit [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_transfer(1'b1, addr, data, rdata, slverr, done);
+    if (!done) begin
+      scoreboard.error($sformatf("APB write to %03h did not complete", addr));
+    end else if (slverr !== expect_error) begin
+      scoreboard.error($sformatf("APB write to %03h: pslverr %b, expected %b", addr, slverr, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, input bit expect_error = 0);
+    bit slverr;
+    bit done;
+    apb_transfer(1'b0, addr, '0, data, slverr, done);
+    if (!done) begin
+      scoreboard.error($sformatf("APB read of %03h did not complete", addr));
+    end else if (slverr !== expect_error) begin
+      scoreboard.error($sformatf("APB read of %03h: pslverr %b, expected %b", addr, slverr, expect_error));
+    end
+  endtask
+
+  task automatic expect_register(input bit [11:0] addr, input bit [31:0] mask, input bit [31:0] value);
+    bit [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== value) begin
+      scoreboard.error($sformatf("register %03h reads %08h, expected %08h under mask %08h", addr, data, value, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power states seen through STATUS
+
+  task automatic read_status(output bit [31:0] status);
+    apb_read(ADDR_STATUS, status);
+    if (status[2:0] > 3'd5) begin
+      scoreboard.error($sformatf("STATUS.STATE %0d is not a state", status[2:0]));
+    end
+  endtask
+
+  task automatic wait_state(input int state, input real timeout_ns);
+    bit [31:0] status;
+    real start;
+    start = $realtime;
+    forever begin
+      read_status(status);
+      if (int'(status[2:0]) == state) begin
+        break;
+      end
+      if ($realtime - start > timeout_ns) begin
+        scoreboard.error($sformatf("STATUS.STATE stayed at %0d, waiting for %0d", status[2:0], state));
+        break;
+      end
+    end
+  endtask
+
+  // STATUS lags the core, so give a new state time to show before polling
+  task automatic wait_banks_on(input bit rail_error = 0);
+    bit [31:0] status;
+    #100;
+    wait_state(STATE_ON, 6000.0);
+    read_status(status);
+    if (status[2:0] != 3'(STATE_ON) || status[4] != 1'b1 || status[9] != 1'b0 || status[8] != rail_error) begin
+      scoreboard.error($sformatf("STATUS %08h after power-up, expected ON, PWR_GOOD, RAIL_ERR %b and no INIT_ERR", status,
+                         rail_error));
+    end
+    scoreboard.banks_on_seen();
+  endtask
+
+  function automatic bit fills_queued();
+    foreach (op_queue[i]) begin
+      if (op_queue[i].kind == OP_FILL) begin
+        return 1;
+      end
+    end
+    return fill_offer;
+  endfunction
+
+  task automatic wait_fills_idle();
+    while (fills_queued()) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic power_down();
+    bank_fills_paused = 1;
+    wait_fills_idle();
+    scoreboard.power_event();
+    apb_write(ADDR_CTRL, 32'h0);
+    repeat (5) @(posedge clk);
+    scoreboard.banks_bypassed();
+    #100;
+    wait_state(STATE_OFF, 4000.0);
+    if (pwr_off_req !== 1'b1 || pwr_good !== 1'b0) begin
+      scoreboard.error($sformatf("state OFF with pwr_off_req %b and pwr_good %b", pwr_off_req, pwr_good));
+    end
+    expect_register(ADDR_STATUS, 32'h0000_0317, 32'h0);
+  endtask
+
+  task automatic power_up();
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_banks_on();
+    bank_fills_paused = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic check_readies_fell();
+    #0.01;
+    if (!readies_low()) begin
+      scoreboard.error("a ready did not fall with rst_n");
+    end
+  endtask
+
+  // From a random start an internal reset net may already be low, and a simulated asynchronous clear then waits
+  // for the first clock edge. The first reset of each domain is therefore judged from its first edge on.
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_edges_in_reset = 0;
+    scoreboard.reset();
+    for (int p = 0; p < 4; p++) begin
+      look_taken[p] = 0;
+    end
+    fill_taken = 0;
+    inv_taken = 0;
+    bank_fills_paused = 1;
+    judging = 1;
+    if (core_was_running) begin
+      check_readies_fell();
+    end
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_edges_since_release = 0;
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn = 1'b0;
+    pclk_edges_in_reset = 0;
+    #0.01;
+    if (apb_was_running && apb_pready !== 1'b0) begin
+      scoreboard.error("apb_pready did not fall with presetn");
+    end
+  endtask
+
+  task automatic release_apb_reset();
+    presetn = 1'b1;
+    pclk_edges_since_release = 0;
+  endtask
+
+  task automatic core_reset_pulse();
+    assert_core_reset();
+    #(CORE_RESET_CYCLES * period_ns);
+    release_core_reset();
+  endtask
+
+  task automatic apb_reset_pulse();
+    assert_apb_reset();
+    #(APB_RESET_NS);
+    release_apb_reset();
+  endtask
+
+  task automatic both_resets_pulse();
+    fork
+      core_reset_pulse();
+      apb_reset_pulse();
+    join
+  endtask
+
+  // Both resets from power-on, then the banks come up
+  task automatic start_block();
+    #(0.2 + 0.1 * random_below(5));
+    both_resets_pulse();
+    wait_banks_on();
+    bank_fills_paused = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit agents_idle();
+    bit idle;
+    idle = op_queue.size() == 0 && !fill_offer && !inv_offer;
+    for (int p = 0; p < 4; p++) begin
+      idle = idle && look_queue[p].size() == 0 && !look_offer[p];
+    end
+    return idle;
+  endfunction
+
+  task automatic stop_traffic();
+    look_mode = LOOK_IDLE;
+    fill_mode = FILL_IDLE;
+    inv_per_mille = 0;
+  endtask
+
+  task automatic wait_quiet(input int timeout_cycles = 20000);
+    int waited;
+    waited = 0;
+    while (!(agents_idle() && scoreboard.quiet()) && waited < timeout_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout_cycles) begin
+      scoreboard.error($sformatf("not quiet after %0d cycles: %0d lookups, %0d invalidations, %0d misses pending", timeout_cycles,
+                         scoreboard.pending_count, scoreboard.invs_held(), scoreboard.misses_unsent()));
+    end
+  endtask
+
+  int expect_port = 0;
+
+  task automatic expect_result(input bit [15:0] ctx, input bit [56:0] va, input bit hit, input bit [51:0] pa,
+                               input bit [3:0] perm);
+    lookup_item_t item;
+    bit [15:0] offset;
+    offset = 16'(rand32());
+    item = plain_lookup(ctx, {va[56:16], offset});
+    item.has_expect = 1;
+    item.expected = '{hit: hit, page_class: 2'd0, pa: hit ? {pa[51:16], offset} : 52'd0, perm: hit ? perm : 4'd0};
+    look_queue[expect_port].push_back(item);
+    expect_port = (expect_port + 1) % 4;
+  endtask
+
+  task automatic expect_hit(input bit [15:0] ctx, input bit [56:0] va, input bit [51:0] pa, input bit [3:0] perm);
+    expect_result(ctx, va, 1'b1, pa, perm);
+  endtask
+
+  task automatic expect_miss(input bit [15:0] ctx, input bit [56:0] va);
+    expect_result(ctx, va, 1'b0, '0, '0);
+  endtask
+
+  // expected physical addresses of the three classes
+  function automatic bit [51:0] region_pa(bit [35:0] page0, bit [56:0] va);
+    return {36'(page0 + 36'(va[19:16])), va[15:0]};
+  endfunction
+
+  function automatic bit [51:0] page2m_pa(bit [35:0] pa, bit [56:0] va);
+    return {pa[35:5], va[20:0]};
+  endfunction
+
+  function automatic bit [51:0] giga_pa(bit [35:0] pa, bit [56:0] va);
+    return {pa[35:14], va[29:0]};
+  endfunction
+
+  task automatic fill(input bit [1:0] size, input bit [15:0] ctx, input bit [56:0] va, input bit [35:0] pa,
+                      input bit [3:0] perm);
+    op_t op;
+    op = '{kind: OP_FILL, default: 0};
+    op.ctx = ctx;
+    op.va = va[56:16];
+    op.pa = pa;
+    op.perm = perm;
+    op.size = size;
+    op_queue.push_back(op);
+  endtask
+
+  // a region's pages from first to last, page k at page0 + k
+  task automatic fill_region(input bit [15:0] ctx, input bit [56:0] va, input bit [35:0] page0, input bit [3:0] perm,
+                             input int first, input int last);
+    for (int k = first; k <= last; k++) begin
+      fill(2'd0, ctx, page_va(va, k), 36'(page0 + 36'(k)), perm);
+    end
+  endtask
+
+  task automatic invalidate(input op_t op);
+    op_queue.push_back(op);
+  endtask
+
+  // An invalidation that goes to every bank: its inv_done shows every earlier fill applied
+  task automatic fence();
+    invalidate(scope_inv(FENCE_CTX, 2'd1));
+    wait_quiet();
+  endtask
+
+
+  // ---------------------------------------------------------------------------
+  // Hash of the bench against the package
+
+  task automatic check_hash();
+    bit [15:0] ctx;
+    bit [56:0] va;
+    for (int i = 0; i < 2000; i++) begin
+      ctx = 16'(rand32());
+      va = 57'(rand64());
+      if (hash_bank(ctx, va) != atc_pkg::hash_bank(ctx, va[56:21]) ||
+          hash_set2m(ctx, va) != atc_pkg::hash_set2m(ctx, va[56:21]) ||
+          hash_set64(ctx, va) != atc_pkg::hash_set64(ctx, va[56:20])) begin
+        scoreboard.error($sformatf("atc_pkg hash differs from the bench at ctx %04h va %015h", ctx, va));
+        break;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  // Four lookups a cycle into four banks, one fill a cycle into the other four
+  task automatic run_workload();
+    int permutation [8];
+    longint look_start;
+    longint fill_start;
+    longint look_count;
+    longint fill_count;
+    real lookups_per_cycle;
+    real fills_per_cycle;
+    bit [15:0] ctx;
+    bit [56:0] va;
+    start_block();
+    make_universe();
+    for (int b = 0; b < 8; b++) begin
+      permutation[b] = b;
+    end
+    for (int b = 7; b > 0; b--) begin
+      int other;
+      int swap;
+      other = random_below(b + 1);
+      swap = permutation[b];
+      permutation[b] = permutation[other];
+      permutation[other] = swap;
+    end
+    for (int p = 0; p < 4; p++) begin
+      aimed_bank[p] = permutation[p];
+      fill_banks[p] = permutation[4 + p];
+    end
+
+    // translations for the lookup banks, and a few 1 GB pages
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        ctx = universe_ctx[random_below(4)];
+        va = aim_bank(57'(rand64()), ctx, aimed_bank[p]);
+        fill(i < 8 ? 2'd1 : 2'd0, ctx, va, 36'(rand64()), 4'(rand32()));
+        pool[aimed_bank[p]].push_back(plain_lookup(ctx, va));
+      end
+      ctx = universe_ctx[p];
+      va = 57'(rand64());
+      fill(2'd2, ctx, va, 36'(rand64()), 4'(rand32()));
+      for (int i = 0; i < 4; i++) begin
+        pool[aimed_bank[i]].push_back(plain_lookup(ctx, aim_bank(va, ctx, aimed_bank[i])));
+      end
+    end
+    fence();
+
+    // steady window, less the first and last 100 cycles
+    miss_mode = MISS_READY;
+    look_mode = LOOK_AIMED;
+    look_percent = 100;
+    fill_mode = FILL_AIMED;
+    fill_percent = 100;
+    wait_cycles(100);
+    look_start = look_transfers[0] + look_transfers[1] + look_transfers[2] + look_transfers[3];
+    fill_start = fill_transfers;
+    wait_cycles(1000);
+    look_count = look_transfers[0] + look_transfers[1] + look_transfers[2] + look_transfers[3] - look_start;
+    fill_count = fill_transfers - fill_start;
+    wait_cycles(100);
+    stop_traffic();
+    wait_quiet();
+    lookups_per_cycle = real'(look_count) / 1000.0;
+    fills_per_cycle = real'(fill_count) / 1000.0;
+    $display("FIGURE lookups_per_cycle %.2f", lookups_per_cycle);
+    $display("FIGURE fills_per_cycle %.2f", fills_per_cycle);
+    if (lookups_per_cycle < 3.96) begin
+      scoreboard.error($sformatf("%.3f lookups a cycle, below 3.96", lookups_per_cycle));
+    end
+    if (fills_per_cycle < 0.96) begin
+      scoreboard.error($sformatf("%.3f fills a cycle, below 0.96", fills_per_cycle));
+    end
+
+    // what the fills wrote, now looked up
+    fence();
+    for (int i = 0; i < 200; i++) begin
+      look_queue[i % 4].push_back(aimed_lookup(fill_banks[i % 4]));
+    end
+    wait_quiet();
+  endtask
+
+  // Lookups that meet no bank conflict
+  task automatic run_latency();
+    bit [15:0] ctx;
+    bit [56:0] va;
+    start_block();
+    make_universe();
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 6; i++) begin
+        ctx = universe_ctx[random_below(4)];
+        va = aim_bank(57'(rand64()), ctx, b);
+        fill(i < 2 ? 2'd1 : 2'd0, ctx, va, 36'(rand64()), 4'(rand32()));
+        pool[b].push_back(plain_lookup(ctx, va));
+      end
+      ctx = universe_ctx[random_below(4)];
+      va = aim_bank(57'(rand64()), ctx, b);
+      fill(2'd2, ctx, va, 36'(rand64()), 4'(rand32()));
+      pool[b].push_back(plain_lookup(ctx, va));
+    end
+    fence();
+    scoreboard.latency_limit = 8;
+
+    // single lookups into an idle block
+    for (int i = 0; i < 16; i++) begin
+      look_queue[i % 4].push_back(aimed_lookup(i % 8));
+      wait_quiet();
+    end
+
+    // four a cycle, each port on its own bank
+    look_mode = LOOK_AIMED;
+    look_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        aimed_bank[p] = (round % 2 == 0) ? p : p + 4;
+      end
+      wait_cycles(150);
+    end
+    stop_traffic();
+    wait_quiet();
+    $display("FIGURE hit_latency_cycles %0d", scoreboard.max_hit_latency);
+  endtask
+
+  // Fills: extension, replacement, promotion, the three sizes and full sets.
+  // Each case has a bank and 2 MB set of its own, and every expected result is worked out by hand.
+  task automatic run_fills();
+    bit [15:0] ctx;
+    bit [15:0] ctx2;
+    bit [3:0] perm_a;
+    bit [3:0] perm_b;
+    bit [56:0] va [32];
+    bit [35:0] pa [32];
+    bit [35:0] other [32];
+    bit [56:0] set_va [5][4];
+    bit [56:0] giga_va [20];
+    bit [35:0] giga_phys [20];
+    bit [56:0] high_a;
+    bit [56:0] high_b;
+    start_block();
+    ctx = test_ctx();
+    ctx2 = test_ctx();
+    perm_a = 4'h3;
+    perm_b = 4'h5;
+    for (int i = 0; i < 32; i++) begin
+      va[i] = aim_set({9'(rand32()), 48'(rand64())} & ~57'h1f_ffff, ctx, i % 8, 8 + i / 8, 0);
+      pa[i] = {31'(rand32()), 5'b00000};
+      other[i] = 36'(rand64());
+    end
+    for (int s = 0; s < 5; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        set_va[s][t] = {9'(t * 97 + 5), va[19 + s][47:0]};
+      end
+    end
+    va[4] = aim_set(va[4], ctx, 4, 8, 2);
+    va[5] = aim_set(va[5], ctx, 5, 8, 2);
+    high_a = {~va[10][56:48], va[10][47:0]};
+    high_b = {va[10][56:48] ^ 9'h155, va[10][47:0]};
+
+    // 1 GB entries: sixteen fill the array, then the pointer and the lowest free entry pick
+    for (int i = 0; i < 20; i++) begin
+      giga_va[i] = 57'(rand64());
+      giga_phys[i] = 36'(rand64());
+    end
+    for (int i = 0; i < 16; i++) begin
+      fill(2'd2, ctx2, giga_va[i], giga_phys[i], perm_a);
+    end
+    fence();
+    for (int i = 0; i < 16; i++) begin
+      expect_hit(ctx2, giga_va[i], giga_pa(giga_phys[i], giga_va[i]), perm_a);
+    end
+    wait_quiet();
+    fill(2'd2, ctx2, giga_va[16], giga_phys[16], perm_a);
+    fill(2'd2, ctx2, giga_va[17], giga_phys[17], perm_a);
+    invalidate(range_inv(ctx2, giga_va[5], 1));
+    fill(2'd2, ctx2, giga_va[18], giga_phys[18], perm_a);
+    fill(2'd2, ctx2, giga_va[19], giga_phys[19], perm_a);
+    fence();
+    for (int i = 0; i < 20; i++) begin
+      if (i == 0 || i == 1 || i == 2 || i == 5) begin
+        expect_miss(ctx2, giga_va[i]);
+      end else begin
+        expect_hit(ctx2, giga_va[i], giga_pa(giga_phys[i], giga_va[i]), perm_a);
+      end
+    end
+    wait_quiet();
+    invalidate(scope_inv(ctx2, 2'd2));
+    fence();
+
+    // phase 1
+    fill_region(ctx, va[0], pa[0] + 36'd3, perm_a, 3, 4);
+    fill_region(ctx, va[0], pa[0] + 36'd3, perm_a, 7, 7);
+    fill_region(ctx, va[1], pa[1] + 36'd1, perm_a, 2, 3);
+    fill_region(ctx, va[2], pa[2] + 36'd1, perm_a, 1, 2);
+    fill_region(ctx, va[3], pa[3], perm_a, 0, 15);
+    fill_region(ctx, va[4], pa[4] | 36'h10, perm_a, 0, 15);
+    fill_region(ctx, va[5], pa[5], perm_a, 0, 15);
+    fill_region(ctx, va[6], pa[6] | 36'h04, perm_a, 0, 15);
+    fill(2'd1, ctx, va[7], pa[7], perm_a);
+    invalidate(range_inv(ctx, page_va(va[7], 16), 16));
+    fill(2'd1, ctx, va[8], other[8], perm_a);
+    invalidate(range_inv(ctx, va[8], 16));
+    fill(2'd1, ctx, va[9], pa[9], perm_b);
+    invalidate(range_inv(ctx, va[9], 16));
+    fill(2'd1, ctx, high_a, other[10], perm_a);
+    fill(2'd1, ctx, high_b, other[11], perm_a);
+    fill(2'd1, ctx, page_va(va[12], 23), other[12] | 36'h0b, perm_a);
+    fill(2'd1, ctx, va[13], other[13], perm_a);
+    invalidate(range_inv(ctx, page_va(va[13], 5), 5));
+    fill(2'd1, ctx, va[14], other[14], perm_a);
+    fill_region(ctx, va[15], pa[15] + 36'd7, perm_a, 5, 5);
+    fill(2'd1, ctx, va[15], other[15], perm_b);
+    fill(2'd2, ctx, va[16], other[16], perm_b);
+    fill(2'd1, ctx, va[16], pa[16], perm_a);
+    fill_region(ctx, va[16], pa[16] + 36'd9, perm_b, 4, 4);
+    fill(2'd2, ctx, va[17], other[17], perm_a);
+    fill_region(ctx, va[18], pa[18] + 36'd1, perm_a, 2, 2);
+    fill(2'd3, ctx, page_va(va[18], 2), other[18], perm_b);
+    fill(2'd3, ctx, page_va(va[18], 3), other[18], perm_b);
+    for (int s = 0; s < 4; s++) begin
+      fill(2'd0, ctx, set_va[s][0], other[19 + s], perm_a);
+      fill(2'd0, ctx, set_va[s][1], other[20 + s], perm_a);
+    end
+    fill(2'd1, ctx, set_va[4][0], other[23], perm_a);
+    fill(2'd1, ctx, set_va[4][1], other[24], perm_a);
+    fence();
+    expect_hit(ctx, page_va(va[0], 3), region_pa(pa[0] + 36'd3, page_va(va[0], 3)), perm_a);
+    expect_hit(ctx, page_va(va[0], 7), region_pa(pa[0] + 36'd3, page_va(va[0], 7)), perm_a);
+    expect_miss(ctx, page_va(va[0], 5));
+    expect_miss(ctx ^ 16'h8000, page_va(va[0], 3));
+    expect_hit(ctx, page_va(va[3], 15), region_pa(pa[3], page_va(va[3], 15)), perm_a);
+    expect_miss(ctx, page_va(va[3], 16));
+    expect_hit(ctx, page_va(va[7], 5), page2m_pa(pa[7], page_va(va[7], 5)), perm_a);
+    expect_miss(ctx, page_va(va[7], 20));
+    expect_miss(ctx, page_va(va[8], 5));
+    expect_hit(ctx, page_va(va[8], 20), page2m_pa(other[8], page_va(va[8], 20)), perm_a);
+    expect_hit(ctx, high_a, page2m_pa(other[10], high_a), perm_a);
+    expect_hit(ctx, high_b, page2m_pa(other[11], high_b), perm_a);
+    expect_hit(ctx, page_va(va[12], 0), page2m_pa(other[12], page_va(va[12], 0)), perm_a);
+    expect_hit(ctx, page_va(va[12], 31), page2m_pa(other[12], page_va(va[12], 31)), perm_a);
+    expect_miss(ctx, page_va(va[13], 7));
+    expect_hit(ctx, page_va(va[13], 3), page2m_pa(other[13], page_va(va[13], 3)), perm_a);
+    expect_hit(ctx, page_va(va[15], 5), region_pa(pa[15] + 36'd7, page_va(va[15], 5)), perm_a);
+    expect_hit(ctx, page_va(va[15], 6), page2m_pa(other[15], page_va(va[15], 6)), perm_b);
+    expect_hit(ctx, page_va(va[16], 4), region_pa(pa[16] + 36'd9, page_va(va[16], 4)), perm_b);
+    expect_hit(ctx, page_va(va[16], 9), page2m_pa(pa[16], page_va(va[16], 9)), perm_a);
+    expect_hit(ctx, page_va(va[16], 0) ^ 57'h100_0000, giga_pa(other[16], page_va(va[16], 0) ^ 57'h100_0000),
+               perm_b);
+    expect_hit(ctx, page_va(va[17], 0) ^ 57'h12_3456, giga_pa(other[17], page_va(va[17], 0) ^ 57'h12_3456), perm_a);
+    expect_hit(ctx, page_va(va[18], 2), region_pa(pa[18] + 36'd1, page_va(va[18], 2)), perm_a);
+    expect_miss(ctx, page_va(va[18], 3));
+    wait_quiet();
+
+    // phase 2
+    fill(2'd0, ctx, page_va(va[1], 5), other[1], perm_a);
+    fill(2'd0, ctx, page_va(va[2], 6), pa[2] + 36'd7, perm_b);
+    for (int i = 3; i <= 6; i++) begin
+      fill(2'd0, ctx, page_va(va[i], 3), other[i], perm_a);
+    end
+    fill_region(ctx, page_va(va[7], 16), pa[7] + 36'h10, perm_a, 0, 15);
+    fill_region(ctx, va[8], pa[8], perm_a, 0, 15);
+    fill_region(ctx, va[9], pa[9], perm_a, 0, 15);
+    fill_region(ctx, va[10], pa[10], perm_a, 0, 15);
+    fill(2'd1, ctx, page_va(va[13], 9), other[13] ^ 36'h1f, perm_a);
+    fill(2'd1, ctx, va[14], other[24], perm_a);
+    fill(2'd0, ctx, set_va[0][2], other[25], perm_a);
+    fill(2'd0, ctx, set_va[1][1], other[20] + 36'd1, perm_b);
+    invalidate(range_inv(ctx, set_va[2][0], 1));
+    invalidate(range_inv(ctx, set_va[3][1], 1));
+    fill(2'd1, ctx, set_va[4][2], other[25], perm_a);
+    fence();
+    expect_hit(ctx, page_va(va[1], 5), region_pa(other[1] - 36'd5, page_va(va[1], 5)), perm_a);
+    expect_miss(ctx, page_va(va[1], 2));
+    expect_miss(ctx, page_va(va[1], 3));
+    expect_hit(ctx, page_va(va[2], 6), region_pa(pa[2] + 36'd1, page_va(va[2], 6)), perm_b);
+    expect_miss(ctx, page_va(va[2], 1));
+    expect_hit(ctx, page_va(va[3], 3), region_pa(other[3] - 36'd3, page_va(va[3], 3)), perm_a);
+    expect_hit(ctx, page_va(va[3], 9), page2m_pa(pa[3], page_va(va[3], 9)), perm_a);
+    expect_miss(ctx, page_va(va[3], 16));
+    expect_hit(ctx, page_va(va[4], 9), page2m_pa(pa[4], page_va(va[4], 9)), perm_a);
+    expect_miss(ctx, page_va(va[4], -7));
+    expect_miss(ctx, page_va(va[5], 9));
+    expect_hit(ctx, page_va(va[5], 3), region_pa(other[5] - 36'd3, page_va(va[5], 3)), perm_a);
+    expect_miss(ctx, page_va(va[6], 9));
+    expect_hit(ctx, page_va(va[7], 20), page2m_pa(pa[7], page_va(va[7], 20)), perm_a);
+    expect_hit(ctx, page_va(va[8], 5), region_pa(pa[8], page_va(va[8], 5)), perm_a);
+    expect_hit(ctx, page_va(va[9], 5), region_pa(pa[9], page_va(va[9], 5)), perm_a);
+    expect_miss(ctx, high_a);
+    expect_hit(ctx, high_b, page2m_pa(other[11], high_b), perm_a);
+    expect_hit(ctx, page_va(va[10], 9), page2m_pa(pa[10], page_va(va[10], 9)), perm_a);
+    expect_hit(ctx, page_va(va[13], 7), page2m_pa(other[13], page_va(va[13], 7)), perm_a);
+    expect_hit(ctx, page_va(va[14], 7), page2m_pa(other[24], page_va(va[14], 7)), perm_a);
+    expect_miss(ctx, set_va[0][0]);
+    expect_hit(ctx, set_va[0][1], region_pa(other[20], set_va[0][1]), perm_a);
+    expect_hit(ctx, set_va[0][2], region_pa(other[25], set_va[0][2]), perm_a);
+    expect_hit(ctx, set_va[1][1], region_pa(other[20] + 36'd1, set_va[1][1]), perm_b);
+    expect_miss(ctx, set_va[2][0]);
+    expect_miss(ctx, set_va[3][1]);
+    expect_miss(ctx, set_va[4][0]);
+    expect_hit(ctx, set_va[4][1], page2m_pa(other[24], set_va[4][1]), perm_a);
+    expect_hit(ctx, set_va[4][2], page2m_pa(other[25], set_va[4][2]), perm_a);
+    wait_quiet();
+
+    // phase 3
+    fill(2'd0, ctx, page_va(va[7], 19), other[7], perm_a);
+    fill(2'd0, ctx, page_va(va[8], 3), other[8], perm_a);
+    fill(2'd0, ctx, page_va(va[9], 3), other[9], perm_a);
+    fill(2'd0, ctx, page_va(va[10], 3), other[10], perm_a);
+    fill(2'd1, ctx, va[14], other[24], perm_b);
+    fill(2'd2, ctx, page_va(va[17], 0) ^ 57'h50_0000, other[26], perm_b);
+    fill(2'd0, ctx, set_va[0][3], other[26], perm_a);
+    fill(2'd0, ctx, set_va[1][2], other[26], perm_a);
+    fill(2'd0, ctx, set_va[2][2], other[26], perm_a);
+    fill(2'd0, ctx, set_va[3][2], other[26], perm_a);
+    fill(2'd1, ctx, set_va[4][3], other[26], perm_a);
+    fence();
+    expect_hit(ctx, page_va(va[7], 19), region_pa(other[7] - 36'd3, page_va(va[7], 19)), perm_a);
+    expect_hit(ctx, page_va(va[7], 25), page2m_pa(pa[7], page_va(va[7], 25)), perm_a);
+    expect_hit(ctx, page_va(va[7], 5), page2m_pa(pa[7], page_va(va[7], 5)), perm_a);
+    expect_miss(ctx, page_va(va[8], 9));
+    expect_hit(ctx, page_va(va[8], 20), page2m_pa(other[8], page_va(va[8], 20)), perm_a);
+    expect_miss(ctx, page_va(va[9], 9));
+    expect_hit(ctx, page_va(va[10], 9), page2m_pa(pa[10], page_va(va[10], 9)), perm_a);
+    expect_hit(ctx, page_va(va[14], 7), page2m_pa(other[24], page_va(va[14], 7)), perm_b);
+    expect_hit(ctx, page_va(va[17], 0), giga_pa(other[26], page_va(va[17], 0)), perm_b);
+    expect_miss(ctx, set_va[0][1]);
+    expect_hit(ctx, set_va[0][2], region_pa(other[25], set_va[0][2]), perm_a);
+    expect_hit(ctx, set_va[0][3], region_pa(other[26], set_va[0][3]), perm_a);
+    expect_miss(ctx, set_va[1][0]);
+    expect_hit(ctx, set_va[1][1], region_pa(other[20] + 36'd1, set_va[1][1]), perm_b);
+    expect_hit(ctx, set_va[1][2], region_pa(other[26], set_va[1][2]), perm_a);
+    expect_hit(ctx, set_va[2][1], region_pa(other[22], set_va[2][1]), perm_a);
+    expect_hit(ctx, set_va[2][2], region_pa(other[26], set_va[2][2]), perm_a);
+    expect_hit(ctx, set_va[3][0], region_pa(other[22], set_va[3][0]), perm_a);
+    expect_hit(ctx, set_va[3][2], region_pa(other[26], set_va[3][2]), perm_a);
+    expect_miss(ctx, set_va[4][1]);
+    expect_hit(ctx, set_va[4][2], page2m_pa(other[25], set_va[4][2]), perm_a);
+    expect_hit(ctx, set_va[4][3], page2m_pa(other[26], set_va[4][3]), perm_a);
+    wait_quiet();
+
+    // phase 4
+    fill(2'd0, ctx, set_va[2][3], other[27], perm_a);
+    fill(2'd0, ctx, set_va[3][3], other[27], perm_a);
+    fence();
+    expect_miss(ctx, set_va[2][1]);
+    expect_hit(ctx, set_va[2][2], region_pa(other[26], set_va[2][2]), perm_a);
+    expect_hit(ctx, set_va[2][3], region_pa(other[27], set_va[2][3]), perm_a);
+    expect_miss(ctx, set_va[3][0]);
+    expect_hit(ctx, set_va[3][2], region_pa(other[26], set_va[3][2]), perm_a);
+    expect_hit(ctx, set_va[3][3], region_pa(other[27], set_va[3][3]), perm_a);
+    wait_quiet();
+  endtask
+
+  function automatic bit [56:0] in_giga(bit [56:0] va, int page);
+    return {va[56:30], 14'(page), 16'(rand32())};
+  endfunction
+
+  // Invalidations: ranges, contexts, everything, racing traffic, and the 1 GB entries with the banks off
+  task automatic run_invalidations();
+    bit [15:0] ctx;
+    bit [15:0] ctx2;
+    bit [56:0] va [8];
+    bit [35:0] pa [8];
+    bit [56:0] top_va;
+    bit [56:0] bottom_va;
+    bit [56:0] giga_va [3];
+    bit [35:0] giga_phys [3];
+    start_block();
+    make_universe();
+    ctx = test_ctx();
+    ctx2 = ctx ^ 16'h4000;
+    for (int i = 0; i < 8; i++) begin
+      va[i] = aim_set({9'(rand32()), 48'(rand64())} & ~57'h1f_ffff, ctx, i, 20 + i, 0);
+      pa[i] = {31'(rand32()), 5'b00011};
+    end
+    top_va = {37'h1f_ffff_ffff, 20'h0_0000};
+    bottom_va = '0;
+    for (int i = 0; i < 3; i++) begin
+      giga_va[i] = 57'(rand64());
+      giga_phys[i] = 36'(rand64());
+    end
+
+    // phase 1: translations
+    fill_region(ctx, va[0], pa[0], 4'h1, 0, 11);
+    fill_region(ctx2, va[0], pa[1], 4'h2, 0, 3);
+    fill(2'd1, ctx, va[1], pa[1], 4'h3);
+    fill(2'd1, ctx, va[2], pa[2], 4'h4);
+    fill(2'd1, ctx, page_va(va[2], 32), pa[3], 4'h5);
+    fill_region(ctx, va[3], pa[3], 4'h6, 0, 7);
+    fill_region(ctx, va[4], pa[4], 4'h7, 0, 1);
+    fill_region(ctx, top_va, pa[5], 4'h8, 12, 15);
+    fill_region(ctx, bottom_va, pa[6], 4'h9, 0, 3);
+    fill(2'd2, ctx, giga_va[0], giga_phys[0], 4'ha);
+    fill(2'd2, ctx2, giga_va[0], giga_phys[1], 4'hb);
+    fill(2'd2, ctx, giga_va[1], giga_phys[2], 4'hc);
+    fence();
+    expect_hit(ctx, page_va(va[0], 5), region_pa(pa[0], page_va(va[0], 5)), 4'h1);
+    expect_hit(ctx2, page_va(va[0], 2), region_pa(pa[1], page_va(va[0], 2)), 4'h2);
+    expect_hit(ctx, page_va(top_va, 15), region_pa(pa[5], page_va(top_va, 15)), 4'h8);
+    expect_hit(ctx, giga_va[0], giga_pa(giga_phys[0], giga_va[0]), 4'ha);
+    wait_quiet();
+
+    // phase 2: ranges that split regions and 2 MB pages, cross a 2 MB boundary and the top of the space
+    invalidate(range_inv(ctx, page_va(va[0], 4), 4));
+    invalidate(range_inv(ctx, page_va(va[1], 10), 5));
+    invalidate(range_inv(ctx, page_va(va[2], 28), 8));
+    invalidate(range_inv(ctx, page_va(va[3], 2), 3));
+    invalidate(range_inv(ctx, va[4], 0));
+    invalidate(range_inv(ctx, page_va(top_va, 14), 5));
+    invalidate(range_inv(ctx, in_giga(giga_va[0], 1000), 1));
+    wait_quiet();
+    for (int k = 0; k < 12; k++) begin
+      if (k >= 4 && k <= 7) begin
+        expect_miss(ctx, page_va(va[0], k));
+      end else begin
+        expect_hit(ctx, page_va(va[0], k), region_pa(pa[0], page_va(va[0], k)), 4'h1);
+      end
+    end
+    expect_hit(ctx2, page_va(va[0], 3), region_pa(pa[1], page_va(va[0], 3)), 4'h2);
+    expect_hit(ctx, page_va(va[1], 9), page2m_pa(pa[1], page_va(va[1], 9)), 4'h3);
+    expect_miss(ctx, page_va(va[1], 10));
+    expect_miss(ctx, page_va(va[1], 14));
+    expect_hit(ctx, page_va(va[1], 15), page2m_pa(pa[1], page_va(va[1], 15)), 4'h3);
+    expect_hit(ctx, page_va(va[2], 27), page2m_pa(pa[2], page_va(va[2], 27)), 4'h4);
+    expect_miss(ctx, page_va(va[2], 28));
+    expect_miss(ctx, page_va(va[2], 31));
+    expect_miss(ctx, page_va(va[2], 32));
+    expect_miss(ctx, page_va(va[2], 35));
+    expect_hit(ctx, page_va(va[2], 36), page2m_pa(pa[3], page_va(va[2], 36)), 4'h5);
+    expect_hit(ctx, page_va(va[3], 1), region_pa(pa[3], page_va(va[3], 1)), 4'h6);
+    expect_miss(ctx, page_va(va[3], 2));
+    expect_miss(ctx, page_va(va[3], 4));
+    expect_hit(ctx, page_va(va[3], 5), region_pa(pa[3], page_va(va[3], 5)), 4'h6);
+    expect_hit(ctx, page_va(va[4], 0), region_pa(pa[4], page_va(va[4], 0)), 4'h7);
+    expect_hit(ctx, page_va(va[4], 1), region_pa(pa[4], page_va(va[4], 1)), 4'h7);
+    expect_hit(ctx, page_va(top_va, 13), region_pa(pa[5], page_va(top_va, 13)), 4'h8);
+    expect_miss(ctx, page_va(top_va, 14));
+    expect_miss(ctx, page_va(top_va, 15));
+    expect_miss(ctx, page_va(bottom_va, 0));
+    expect_miss(ctx, page_va(bottom_va, 2));
+    expect_hit(ctx, page_va(bottom_va, 3), region_pa(pa[6], page_va(bottom_va, 3)), 4'h9);
+    expect_miss(ctx, giga_va[0]);
+    expect_hit(ctx2, giga_va[0], giga_pa(giga_phys[1], giga_va[0]), 4'hb);
+    expect_hit(ctx, giga_va[1], giga_pa(giga_phys[2], giga_va[1]), 4'hc);
+    wait_quiet();
+
+    // phase 3: one context, then everything
+    invalidate(scope_inv(ctx2, 2'd1));
+    wait_quiet();
+    expect_miss(ctx2, page_va(va[0], 3));
+    expect_miss(ctx2, giga_va[0]);
+    expect_hit(ctx, page_va(va[0], 3), region_pa(pa[0], page_va(va[0], 3)), 4'h1);
+    expect_hit(ctx, giga_va[1], giga_pa(giga_phys[2], giga_va[1]), 4'hc);
+    wait_quiet();
+    invalidate(scope_inv(ctx2, 2'd2));
+    wait_quiet();
+    expect_miss(ctx, page_va(va[0], 3));
+    expect_miss(ctx, page_va(va[2], 3));
+    expect_miss(ctx, giga_va[1]);
+    wait_quiet();
+
+    // invalidations back to back, with lookups and fills racing
+    strict_order = 0;
+    miss_mode = MISS_RANDOM;
+    look_mode = LOOK_RANDOM;
+    look_percent = 60;
+    fill_mode = FILL_RANDOM;
+    fill_percent = 70;
+    for (int i = 0; i < 6; i++) begin
+      invalidate(random_inv());
+    end
+    inv_per_mille = 30;
+    wait_cycles(2500);
+    stop_traffic();
+    miss_mode = MISS_READY;
+    wait_quiet();
+    strict_order = 1;
+
+    // 1 GB hits with the banks off, lookups at the edge of the invalidation
+    fill(2'd2, ctx, giga_va[0], giga_phys[0], 4'ha);
+    fill(2'd2, ctx, giga_va[1], giga_phys[1], 4'hb);
+    fence();
+    look_mode = LOOK_RANDOM;
+    look_percent = 30;
+    power_down();
+    expect_hit(ctx, giga_va[0], giga_pa(giga_phys[0], giga_va[0]), 4'ha);
+    wait_cycles(100);
+    look_mode = LOOK_IDLE;
+    wait_quiet();
+    look_queue[0].push_back(plain_lookup(ctx, in_giga(giga_va[0], 77)));
+    look_queue[1].push_back(plain_lookup(ctx, in_giga(giga_va[0], 78)));
+    invalidate(range_inv(ctx, in_giga(giga_va[0], 5), 1));
+    wait_cycles(2);
+    look_queue[2].push_back(plain_lookup(ctx, in_giga(giga_va[0], 79)));
+    wait_quiet();
+    if (last_look_edge[0] != last_inv_edge) begin
+      scoreboard.error($sformatf("lookup at edge %0d and invalidation at edge %0d were meant to meet", last_look_edge[0],
+                         last_inv_edge));
+    end
+    expect_miss(ctx, giga_va[0]);
+    expect_hit(ctx, giga_va[1], giga_pa(giga_phys[1], giga_va[1]), 4'hb);
+    wait_quiet();
+    look_queue[3].push_back(plain_lookup(ctx, giga_va[1]));
+    invalidate(scope_inv(ctx, 2'd1));
+    wait_quiet();
+    expect_miss(ctx, giga_va[1]);
+    wait_quiet();
+    power_up();
+  endtask
+
+  // Power-down and power-up over APB, lookups in every phase
+  task automatic run_power();
+    bit [15:0] dropped_ctx [8];
+    bit [56:0] dropped_va [8];
+    start_block();
+    make_universe();
+    strict_order = 0;
+    miss_mode = MISS_RANDOM;
+    look_mode = LOOK_RANDOM;
+    look_percent = 50;
+    fill_mode = FILL_RANDOM;
+    fill_percent = 60;
+    inv_per_mille = 5;
+    wait_cycles(800);
+    power_down();
+
+    // while off: 1 GB fills apply, bank fills drop, invalidations are acknowledged
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      dropped_ctx[i] = test_ctx();
+      dropped_va[i] = 57'(rand64());
+      fill(2'd0, dropped_ctx[i], dropped_va[i], 36'(rand64()), 4'h7);
+      fill(2'd1, dropped_ctx[i], dropped_va[i] ^ 57'h40_0000, 36'(rand64()), 4'h7);
+    end
+    invalidate(random_inv());
+    fill(2'd2, universe_ctx[0], universe_va(0, 0, 0), 36'(rand64()), 4'h2);
+    wait_cycles(300);
+    power_up();
+    for (int i = 0; i < 8; i++) begin
+      expect_miss(dropped_ctx[i], dropped_va[i]);
+      expect_miss(dropped_ctx[i], dropped_va[i] ^ 57'h40_0000);
+    end
+    wait_cycles(800);
+
+    // a power-up written while the block waits for pwr_good to fall
+    regulator_min_ns = 300;
+    bank_fills_paused = 1;
+    wait_fills_idle();
+    scoreboard.power_event();
+    apb_write(ADDR_CTRL, 32'h0);
+    repeat (5) @(posedge clk);
+    scoreboard.banks_bypassed();
+    wait (pwr_off_req === 1'b1);
+    apb_write(ADDR_CTRL, 32'h1);
+    if (pwr_good !== 1'b1) begin
+      scoreboard.error("the power-up request did not land during power-down");
+    end
+    regulator_min_ns = 50;
+    wait (pwr_good === 1'b0);
+    wait_banks_on();
+    bank_fills_paused = 0;
+    wait_cycles(800);
+  endtask
+
+  // pwr_good falls in mid-traffic
+  task automatic rail_loss_event();
+    bank_fills_paused = 1;
+    scoreboard.rail_loss(cycle + 1, 8);
+    rail_loss = 1'b1;
+    #(15.0 + random_below(90));
+    rail_loss = 1'b0;
+    wait_cycles(3);
+    scoreboard.banks_bypassed();
+  endtask
+
+  task automatic run_rail_loss();
+    start_block();
+    make_universe();
+    strict_order = 0;
+    miss_mode = MISS_RANDOM;
+    look_mode = LOOK_RANDOM;
+    look_percent = 70;
+    fill_mode = FILL_RANDOM;
+    fill_percent = 60;
+    inv_per_mille = 8;
+    wait_cycles(600 + random_below(100));
+    #(0.05 * random_below(18));
+    rail_loss_event();
+    wait_banks_on(1'b1);
+    bank_fills_paused = 0;
+    wait_cycles(600);
+
+    // ERR_CLR holds the flag clear
+    apb_write(ADDR_CTRL, 32'h3);
+    #50;
+    expect_register(ADDR_STATUS, 32'h0000_0300, 32'h0);
+    apb_write(ADDR_CTRL, 32'h1);
+    #50;
+    expect_register(ADDR_STATUS, 32'h0000_0300, 32'h0);
+
+    // a loss while on, then another while the banks clear
+    rail_loss_event();
+    #100;
+    wait_state(STATE_CLEAR, 3000.0);
+    apb_write(ADDR_CTRL, 32'h3);
+    apb_write(ADDR_CTRL, 32'h1);
+    rail_loss_event();
+    wait_banks_on(1'b1);
+    bank_fills_paused = 0;
+    wait_cycles(600);
+  endtask
+
+  // rst_n and presetn alone, together, in mid-traffic and across APB transfers
+  task automatic run_resets();
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit slverr;
+    bit done;
+    longint release_edge;
+
+    // random start state, then both resets together
+    wait_cycles(20);
+    #(0.13);
+    both_resets_pulse();
+    wait_banks_on();
+    bank_fills_paused = 0;
+    make_universe();
+    strict_order = 0;
+    miss_mode = MISS_RANDOM;
+    look_mode = LOOK_RANDOM;
+    look_percent = 70;
+    fill_mode = FILL_RANDOM;
+    fill_percent = 60;
+    inv_per_mille = 8;
+    wait_cycles(500);
+
+    // rst_n alone, and a transfer on every port offered in the first cycle after it
+    #(0.1 * random_below(9));
+    assert_core_reset();
+    #(CORE_RESET_CYCLES * period_ns);
+    for (int p = 0; p < 4; p++) begin
+      look_queue[p].push_back(random_lookup());
+    end
+    op_queue.push_back(universe_fill(0, 0, 0, 0, 2'd2));
+    op_queue.push_back(random_inv());
+    release_core_reset();
+    release_edge = cycle;
+    wait_cycles(24);
+    for (int p = 0; p < 4; p++) begin
+      if (last_look_edge[p] <= release_edge) begin
+        scoreboard.error($sformatf("port %0d took no lookup in the first cycles after rst_n", p));
+      end
+    end
+    if (last_fill_edge <= release_edge || last_inv_edge <= release_edge) begin
+      scoreboard.error("no fill or invalidation taken in the first cycles after rst_n");
+    end
+    wait_banks_on();
+    bank_fills_paused = 0;
+    wait_cycles(300);
+
+    // presetn alone, in each cycle of a CTRL write and the cycle after it
+    for (int phase = 0; phase < 4; phase++) begin
+      fork
+        apb_transfer(1'b1, ADDR_CTRL, 32'h3, rdata, slverr, done);
+        begin
+          @(posedge pclk);
+          #(2.0 + 10.0 * phase);
+          apb_reset_pulse();
+        end
+      join
+      if (phase < 2 && done) begin
+        scoreboard.error($sformatf("a write completed with presetn asserted in cycle %0d", phase));
+      end
+      apb_read(ADDR_CTRL, data);
+      if (data[1:0] != 2'b01) begin
+        scoreboard.error($sformatf("CTRL %08h after presetn in cycle %0d of a write", data, phase));
+      end
+      wait_cycles(50);
+    end
+    expect_register(ADDR_ID, 32'hffff_ffff, ID_VALUE);
+    expect_register(ADDR_STATUS, 32'h0000_0307, 32'h3);
+
+    // presetn with the banks off powers them up
+    power_down();
+    apb_reset_pulse();
+    wait_banks_on();
+    bank_fills_paused = 0;
+    wait_cycles(300);
+
+    // rst_n just after a CTRL write; the register keeps its value
+    apb_write(ADDR_CTRL, 32'h3);
+    #(0.1 * random_below(9));
+    core_reset_pulse();
+    expect_register(ADDR_CTRL, 32'h3, 32'h3);
+    wait_banks_on();
+    bank_fills_paused = 0;
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_cycles(300);
+
+    // rst_n with the banks off: they stay off
+    power_down();
+    core_reset_pulse();
+    #200;
+    wait_state(STATE_OFF, 4000.0);
+    power_up();
+    wait_cycles(300);
+
+    // both together in mid-traffic
+    #(0.1 * random_below(9));
+    both_resets_pulse();
+    wait_banks_on();
+    bank_fills_paused = 0;
+    wait_cycles(500);
+  endtask
+
+  // miss_ready held low: slots fill with misses, responses keep their time
+  task automatic run_miss_backpressure();
+    longint taken [4];
+    start_block();
+    make_universe();
+    miss_mode = MISS_STALL;
+    scoreboard.latency_limit = 8;
+    for (int p = 0; p < 4; p++) begin
+      taken[p] = look_transfers[p];
+    end
+    look_mode = LOOK_MISSES;
+    look_percent = 100;
+    wait_cycles(600);
+    invalidate(range_inv(universe_ctx[0], universe_va(0, 0, 0), 40));
+    wait_cycles(400);
+    if (scoreboard.invs_held() != 0) begin
+      scoreboard.error("no inv_done while miss_ready is low");
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (look_transfers[p] - taken[p] != 16) begin
+        scoreboard.error($sformatf("port %0d took %0d lookups while its misses waited, not 16", p,
+                           look_transfers[p] - taken[p]));
+      end
+      if (req_ready[p] !== 1'b0) begin
+        scoreboard.error($sformatf("port %0d is ready with 16 misses held", p));
+      end
+    end
+    scoreboard.latency_limit = 0;
+    miss_mode = MISS_READY;
+    wait_cycles(300);
+    stop_traffic();
+    wait_quiet();
+
+    // mixed traffic with long stalls
+    strict_order = 0;
+    miss_mode = MISS_RANDOM;
+    look_mode = LOOK_RANDOM;
+    look_percent = 80;
+    fill_mode = FILL_RANDOM;
+    fill_percent = 60;
+    inv_per_mille = 5;
+    wait_cycles(2000);
+  endtask
+
+  // One port streams into one bank
+  task automatic run_stream();
+    bit [15:0] ctx;
+    bit [56:0] va;
+    longint start;
+    real rate;
+    start_block();
+    make_universe();
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        ctx = universe_ctx[random_below(4)];
+        va = aim_bank(57'(rand64()), ctx, b);
+        fill(i < 3 ? 2'd1 : 2'd0, ctx, va, 36'(rand64()), 4'(rand32()));
+        pool[b].push_back(plain_lookup(ctx, va));
+      end
+    end
+    fence();
+    look_mode = LOOK_STREAM;
+    look_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      stream_port = round == 0 ? 0 : 3;
+      stream_bank = random_below(8);
+      wait_cycles(100);
+      start = look_transfers[stream_port];
+      wait_cycles(500);
+      rate = real'(look_transfers[stream_port] - start) / 500.0;
+      $display("FIGURE stream_lookups_per_cycle %.3f", rate);
+      if (rate < 0.99) begin
+        scoreboard.error($sformatf("port %0d streams %.3f lookups a cycle into bank %0d", stream_port, rate, stream_bank));
+      end
+    end
+    stop_traffic();
+  endtask
+
+  // Register map, errors, and test mode
+  task automatic run_apb_test();
+    bit [31:0] data;
+    bit [11:0] unmapped [5];
+    start_block();
+    expect_register(ADDR_ID, 32'hffff_ffff, ID_VALUE);
+    expect_register(ADDR_CTRL, 32'h3, 32'h1);
+    expect_register(ADDR_STATUS, 32'h0000_0317, 32'h0000_0013);
+    apb_write(ADDR_CTRL, 32'h3);
+    expect_register(ADDR_CTRL, 32'h3, 32'h3);
+    apb_write(ADDR_CTRL, 32'h1);
+    expect_register(ADDR_CTRL, 32'h3, 32'h1);
+    apb_write(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, 32'hffff_ffff, ID_VALUE);
+    apb_write(ADDR_STATUS, 32'hffff_ffff);
+    expect_register(ADDR_STATUS, 32'h0000_0307, 32'h0000_0003);
+    unmapped = '{12'h00c, 12'h010, 12'h100, 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1'b1);
+      if (data !== '0) begin
+        scoreboard.error($sformatf("unmapped %03h reads %08h", unmapped[i], data));
+      end
+      apb_write(unmapped[i], 32'hffff_ffff, 1'b1);
+    end
+    expect_register(ADDR_CTRL, 32'h3, 32'h1);
+
+    // lookups still work
+    make_universe();
+    strict_order = 0;
+    miss_mode = MISS_RANDOM;
+    look_mode = LOOK_RANDOM;
+    look_percent = 50;
+    fill_mode = FILL_RANDOM;
+    fill_percent = 50;
+    wait_cycles(400);
+    stop_traffic();
+    miss_mode = MISS_READY;
+    wait_quiet();
+
+    // test mode with the banks off: pwr_off_req falls and stays low while scan shifts
+    power_down();
+    engine_on = 0;
+    test_mode = 1'b1;
+    #3;
+    if (pwr_off_req !== 1'b0) begin
+      scoreboard.error("pwr_off_req did not fall in test mode");
+    end
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk);
+      scan_en = chance(50);
+      scan_in = {4'(rand32()), rand32()};
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge clk);
+    test_mode = 1'b0;
+
+    // the scan left state behind: start again and check lookups
+    for (int p = 0; p < 4; p++) begin
+      look_queue[p].delete();
+      look_offer[p] = 0;
+      req_valid[p] = 1'b0;
+    end
+    op_queue.delete();
+    fill_offer = 0;
+    fill_valid = 1'b0;
+    inv_offer = 0;
+    inv_valid = 1'b0;
+    #1;
+    both_resets_pulse();
+    engine_on = 1;
+    wait_banks_on();
+    bank_fills_paused = 0;
+    look_mode = LOOK_RANDOM;
+    fill_mode = FILL_RANDOM;
+    wait_cycles(500);
+  endtask
+
+  task automatic run_random(input bit with_power);
+    start_block();
+    make_universe();
+    strict_order = 0;
+    miss_mode = MISS_RANDOM;
+    look_mode = LOOK_RANDOM;
+    look_percent = 70;
+    fill_mode = FILL_RANDOM;
+    fill_percent = 60;
+    inv_per_mille = 10;
+    wait_cycles(2500);
+    if (with_power) begin
+      power_down();
+      wait_cycles(200);
+      power_up();
+    end
+    wait_cycles(2500);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    end
+    forever begin
+      #(period_ns - clk_high_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(watchdog_ns * 1.0);
+    scoreboard.error($sformatf("watchdog: run %s still going at %0d ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("power=%d", power_cycle));
+    random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    void'(rand32());
+    scoreboard = new();
+    engine_on = 1;
+    check_hash();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "fills": run_fills();
+      "invalidations": run_invalidations();
+      "power": run_power();
+      "rail_loss": run_rail_loss();
+      "resets": run_resets();
+      "miss_backpressure": run_miss_backpressure();
+      "stream": run_stream();
+      "apb_test": run_apb_test();
+      "random": run_random(power_cycle != 0);
+      default: scoreboard.error($sformatf("no run named %s", test_name));
+    endcase
+
+    // drain and judge
+    stop_traffic();
+    miss_mode = MISS_READY;
+    scoreboard.latency_limit = 0;
+    wait_quiet();
+    scoreboard.final_check();
+    scoreboard.summary();
+    if (scoreboard.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", scoreboard.errors);
+    end
+    $finish;
+  end
+
+endmodule
