@@ -1,6 +1,7 @@
 // APB registers ID, CTRL and STATUS on pclk. CTRL crosses into the core
 // clock and STATUS into pclk through two-stage synchronisers. Read data and
-// the error are registered in the setup phase, so the port needs no wait state.
+// the error are registered until the access phase completes, so the port needs
+// no wait state once apb_pready is up.
 module atc_apb_regs (
   input  logic        pclk,
   input  logic        presetn,
@@ -34,7 +35,7 @@ module atc_apb_regs (
   /* verilator lint_off SYNCASYNCNET */
   logic apb_rst_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic        setup;
+  logic        sample;
   logic        ctrl_write;
   logic        ctrl_banks_on;
   logic        ctrl_err_clr;
@@ -64,8 +65,7 @@ module atc_apb_regs (
   end
 
   // CTRL
-  assign setup = apb_psel && !apb_penable;
-  assign ctrl_write = apb_psel && apb_penable && apb_pwrite && apb_paddr == CTRL_ADDR;
+  assign ctrl_write = apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr == CTRL_ADDR;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -137,11 +137,15 @@ module atc_apb_regs (
     endcase
   end
 
+  // A transfer offered during reset waits for apb_pready, so the read data is
+  // taken again in every cycle until the access phase completes.
+  assign sample = apb_psel && !(apb_penable && apb_pready);
+
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n || !setup) begin
+    if (!apb_rst_n || !apb_psel) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
-    end else begin
+    end else if (sample) begin
       apb_prdata <= apb_pwrite ? '0 : read_data;
       apb_pslverr <= !mapped;
     end
