@@ -1,0 +1,107 @@
+# Top power grid
+# VDD_AON and VSS feed the top's cells in the spine and strips, VDD_SW and VSS the partitions, whose
+# M6 straps are their supply pins. Above them M7, M8 and M9 form one mesh of both rails under the bumps.
+add_global_connection -net VDD_SW -inst_pattern {^u_bank[0-7]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_AON -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_SW
+
+# Mesh sizes
+# A VDD_SW bump carries about 15 mA (2 W/mm2 over the 5000 um2 that each supply bump of the
+# checkerboard serves). M8 and M9 carry no signals, so each takes a pair of 2 um straps every 9 um,
+# the closest that the wide-metal spacing allows: 22% of each layer for each rail, about 1.8 ohm a
+# square each way at 0.4 ohm a square. The spread from a 16 um pad over the 40 um radius that a bump
+# serves then drops about 5 mV, a third of the top's 14 mV share. 2 um is also M8's widest strap.
+set mesh_width 2.0
+set mesh_pitch 9.0
+
+# Top cells, and the M8 straps across the whole width
+# M8 runs east to west, so it is laid in bands: VDD_SW with VSS over each row of partitions, which
+# joins the partitions of a row, and VDD_AON with VSS over the spine and the strips. An M7 strap in
+# each channel joins the two rows of VDD_SW across the spine. VSS is one net in metal throughout.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -nets {VDD_AON VSS}
+
+# M9 of the top repeats with the partitions, at the pitch nearest the mesh pitch that divides their
+# spacing, and puts a VDD_AON strap in the middle of every channel. Those straps run the full height
+# and carry the strips' supply from the spine; off the channels' middle they would be cut at the
+# partitions' edges.
+set columns [lsort -unique -real [lmap {name site} $bank_sites {lindex $site 0}]]
+set period [expr {[lindex $columns 1] - [lindex $columns 0]}]
+set top_pitch [expr {$period / floor($period / $mesh_pitch)}]
+set channel_middle [expr {([lindex $columns 0] + $bank_width + [lindex $columns 1]) / 2}]
+set top_offset [expr {fmod($channel_middle - [lindex $core_area 0], $top_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 1.0 -pitch $top_pitch -offset $top_offset \
+  -nets {VDD_AON VSS}
+
+set core_bottom [lindex $core_area 1]
+set south_top [lindex $spine 1]
+set north_bottom [lindex $spine 3]
+set bands [list \
+  $core_bottom $strip_height VDD_AON \
+  $strip_height $south_top VDD_SW \
+  $south_top $north_bottom VDD_AON \
+  $north_bottom [expr {$die_height - $strip_height}] VDD_SW \
+  [expr {$die_height - $strip_height}] [lindex $core_area 3] VDD_AON]
+# A strip is lower than a full pair of straps, so its pair narrows to fit. pdngen centres the first
+# strap on the offset but wants the whole pair above the offset inside the band, so each band keeps
+# half a strap clear at its lower edge.
+foreach {low high supply} $bands {
+  set width [expr {min($mesh_width, floor(($high - $low - 1.2) / 2.5 * 10) / 10)}]
+  set pair_height [expr {2 * $width + 1.0}]
+  set count [expr {int(($high - $low - $pair_height - $width) / $mesh_pitch) + 1}]
+  set offset [expr {$low - $core_bottom + ($high - $low - ($count - 1) * $mesh_pitch - $pair_height) / 2}]
+  add_pdn_stripe -grid top -layer M8 -width $width -spacing 1.0 -pitch $mesh_pitch -offset $offset \
+    -number_of_straps $count -nets [list $supply VSS]
+}
+
+# VDD_SW across the spine
+# One M7 strap in each channel joins the two rows of partitions. The regular M7 pattern (straps
+# centred on their offsets) leaves it the widest gap between its straps and the partitions' edges.
+set origin [lindex $core_area 0]
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  set low [expr {$left + $bank_width + 1.0}]
+  set high [expr {$right - 1.0}]
+  set taken [list [list -1e9 $low] [list $high 1e9]]
+  for {set k [expr {int(($low - $origin) / 10.8) - 1}]} {$k <= int(($high - $origin) / 10.8) + 1} {incr k} {
+    foreach {from to} {0.728 1.272 1.816 2.360} {
+      lappend taken [list [expr {$origin + $k * 10.8 + $from - 0.6}] [expr {$origin + $k * 10.8 + $to + 0.6}]]
+    }
+  }
+  set gap {0 0}
+  set reach -1e9
+  foreach span [lsort -real -index 0 $taken] {
+    if {[lindex $span 0] - $reach > [lindex $gap 1] - [lindex $gap 0]} {
+      set gap [list $reach [lindex $span 0]]
+    }
+    set reach [expr {max($reach, [lindex $span 1])}]
+  }
+  if {[lindex $gap 1] - [lindex $gap 0] < 0.544} {
+    error "pdn: no room for a VDD_SW strap in the channel from $low um"
+  }
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -number_of_straps 1 -nets VDD_SW \
+    -offset [expr {([lindex $gap 0] + [lindex $gap 1]) / 2 - $origin}]
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The kit's deck wants more room between V6 cuts than pdngen's default array leaves
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# The same for V8, whose default arrays break the wire rules in the GDS
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: M7 onto their M6 supply pins, and M9 under the bumps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {^atc_bank$} -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid banks -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
+add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch 0.114
+
+pdngen

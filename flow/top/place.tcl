@@ -1,0 +1,30 @@
+# Top placement: port buffers, global placement around the fixed boundary cells, repair, legalization
+set build $::env(TOP_BUILD)
+source flow/top/read_views.tcl
+read_db $build/floorplan.odb
+set ::env(FLOW_TEST_FREE) 1
+read_sdc flow/sdc/lyndhurst_atc.sdc
+source flow/common/rc.tcl
+set_dont_use $kit_dont_use
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Placement
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v
+
+set stage place
+source flow/top/report.tcl
