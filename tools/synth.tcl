@@ -7,6 +7,13 @@ source flow/common/libs.tcl
 foreach lib [kit_libs slow] {
   read_liberty $lib
 }
+
+# Hardened blocks, after the kit
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
 set_dont_use $kit_dont_use
 set_thread_count $::env(SYNTH_THREADS)
 

@@ -10,7 +10,7 @@ SIGNOFF := signoff
 FOUR_STATE_SIM := poppy sim --timescale 1ns/1ps
 
 # Synthesis of one level: $(call synthesize,TOP,RTL FILES,SDC,FOLDER)
-synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_RESET=rst_n \
+synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_RESET="$(or $(SYNTH_RESETS),rst_n)" \
   SYNTH_THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl > $(4)/synth.log 2>&1 \
   && grep -h "FLOW-040" $(4)/synth.log || { tail -20 $(4)/synth.log; exit 1; }
 
