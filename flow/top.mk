@@ -23,6 +23,7 @@ top-place: $(TOP)/place.odb
 $(TOP)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_RTL) tools/synth.tcl $(TOP_SHARED)
 
+$(TOP)/synth/synth.v: SYNTH_RESETS := rst_n presetn
 $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
 	SYNTH_MACRO_LIBS=$(TOP_BANK_VIEWS)/atc_bank_slow.lib \
