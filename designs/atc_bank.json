@@ -54,7 +54,18 @@
   "instance": "dut.u_bank0",
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=fills",
+   "+test=invalidations",
+   "+test=power",
+   "+test=rail_loss",
+   "+test=resets",
+   "+test=miss_backpressure",
+   "+test=stream",
+   "+test=apb_test",
+   "+test=random +seed=1",
+   "+test=random +seed=2 +power=1"
   ]
  },
  "spec": "doc/interface.rst",

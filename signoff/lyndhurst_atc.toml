@@ -56,3 +56,8 @@ reason = "the regulator's rail status is asynchronous"
 scheme = "synchroniser"
 from = ["u_apb_regs.ctrl_banks_on", "u_apb_regs.ctrl_err_clr"]
 reason = "CTRL levels cross from pclk into the core clock"
+
+# Mutation
+[[mutants.keep]]
+module = "atc_reset_sync"
+reason = "behind the mutation select gate the simulator missed the asynchronous clear of the second stage (its clear input still read 1 after presetn fell, with no mutant on), so the synchroniser is simulated as written"

@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, hold at
+the fast corner with 8 ps. Hold before the clock tree is with ideal clocks.
+The records below the table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r01
+     - bank
+     - synthesis
+     - +5 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 15,146
+     - 6,742 with macros
+   * - r01
+     - bank
+     - placement
+     - +3.4
+     - 0
+     - -4.1
+     - 
+     - 
+     - 16,837
+     - 2,967
+   * - r01
+     - bank
+     - clock tree
+     - +8.2
+     - 0
+     - +9.7
+     - 
+     - 
+     - 19,357
+     - 3,208
+   * - r01
+     - bank
+     - global route
+     - +12.4
+     - 0
+     - +10.2
+     - 1 edge
+     - 
+     - 20,053
+     - 3,265
+   * - r01
+     - bank
+     - detailed route and fill
+     - +20.2
+     - 0
+     - +3.0
+     - 
+     - 0
+     - 20,053
+     - 3,265
+   * - r02
+     - bank
+     - synthesis at queue depths 6 and 12
+     - +4, +15 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 13,779, 16,773
+     - 6,493, 7,173 with macros
+   * - r03
+     - top
+     - placement
+     - -122.5
+     - -5,657
+     - -9.9
+     - 39
+     - 
+     - 45,938
+     - 7,099
+
+Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
+:doc:`r03_top_first_placement`.
