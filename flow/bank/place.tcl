@@ -13,6 +13,11 @@ set_routing_layers -signal $signal_layers -clock M4-M6
 global_placement -density 0.62 -pad_left 1 -pad_right 1
 source flow/bank/scan_stitch.tcl
 
+# Port buffers
+# Each port meets one buffer, so that the top sees one known load and drive at every pin, and the
+# scan outputs are buffered once the chains end on them.
+buffer_ports
+
 # Placement with the chains
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Bank partition routing: global route, repair, detailed route and fill
+# Bank partition routing: global route, repair, detailed route and repair on extracted wires
 set build $::env(BANK_BUILD)
 set ::env(FLOW_CORNERS) {slow fast}
 source flow/common/read_kit.tcl
@@ -33,14 +33,14 @@ write_db $build/global_route.odb
 
 # Detailed route
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 0
-filler_placement $kit_fillers
-global_connect
+
+# Repair on extracted wires
+set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
+repair_routed_timing -hold_margin 10 -extract_args $extraction
 
 write_db $build/route.odb
-write_def $build/route.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/route.v
 
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing {*}$extraction
 set stage route
 source flow/bank/report.tcl
 source flow/bank/checks.tcl
