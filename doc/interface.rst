@@ -330,6 +330,15 @@ register loads 7 edges after the transfer).
 Throughput
 ^^^^^^^^^^
 
+Lookups have priority over fills and invalidations for a bank's macros, except
+that an operation step that has waited 16 cycles takes the next macro cycle.
+While lookups wait for a bank in every cycle, the block therefore answers at
+least 16 of that bank's lookups in every 17 cycles. Ports whose lookups wait for
+the same bank take turns, so while all four wait, each has at least three
+lookups answered in every 16 cycles. A range invalidation inside one 2 MB page
+is applied in its hashed bank alone, so it is no bank conflict for lookups to
+the other banks.
+
 The block sustains four lookups a cycle when the four lookups of each cycle go
 to four distinct banks, including while one fill a cycle arrives for banks that
 take no lookups at that time. A single port can stream one lookup a cycle into
@@ -362,6 +371,8 @@ invalidation transferred at the same edge are ordered fill first.
 3. Otherwise a new region is written as in 2, into the lower empty way, or into
    the way that the set's replacement bit names when both are occupied. After
    every new entry, in either case, the replacement bit names the other way.
+   Only a new entry changes the bit. Extensions and invalidations leave it
+   alone.
    Replacing a region in step 2 keeps its way and leaves the bit alone. The
    replacement bits are cleared (way 0) by the clear after reset.
 4. If the region's mask is now all ones, it is promoted when all of these hold:
@@ -456,6 +467,9 @@ Ordering rules
        invalidation is ahead of it in its bank.
    * - lookup and invalidation
      - The rule of ``inv_done`` above. Before the pulse either state can be seen.
+       A bank clears region sets before 2 MB sets, so while it applies an
+       invalidation, a lookup of a page that both a region and a 2 MB entry
+       translate can also return the 2 MB translation.
    * - fill and invalidation
      - Applied in acceptance order, fill first at the same edge. The agent must
        not raise ``inv_valid`` while a fill that it offered earlier has not been

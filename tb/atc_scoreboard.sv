@@ -433,6 +433,7 @@ package atc_scoreboard_pkg;
 
     function void bank_candidates(lookup_record_t record, ref result_t list[$]);
       group_t group;
+      group_t walked;
       longint count;
       group = model.groups[record.bank][record.set2m];
       count = bank_first[record.bank];
@@ -443,6 +444,14 @@ package atc_scoreboard_pkg;
         add_result(list, lookup_group(group, record.ctx, record.va));
       end
       for (int i = 0; i < bank_log[record.bank].size(); i++) begin
+        // A walk clears the region sets before the 2 MB sets, so while it runs a lookup can find its region
+        // gone and a 2 MB entry of the same page still there.
+        if (bank_log[record.bank][i].kind == OP_INV && count >= record.earliest_bank) begin
+          walked = group;
+          apply_to_group(walked, bank_log[record.bank][i], record.set2m);
+          walked.page = group.page;
+          add_result(list, lookup_group(walked, record.ctx, record.va));
+        end
         apply_to_group(group, bank_log[record.bank][i], record.set2m);
         count++;
         if (count >= record.earliest_bank) begin

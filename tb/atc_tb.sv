@@ -297,6 +297,8 @@ module atc_tb;
   int pclk_edges_in_reset = 0;
   int pclk_edges_since_release = 100;
   longint look_transfers [4] = '{default: 0};
+  longint responses_seen = 0;
+  longint port_responses_seen [4] = '{default: 0};
   longint fill_transfers = 0;
   longint last_look_edge [4] = '{default: -1};
   longint last_fill_edge = -1;
@@ -616,6 +618,8 @@ module atc_tb;
           scoreboard.error($sformatf("port %0d: unknown response fields", p));
         end
         scoreboard.response(p, rsp_tag[p], rsp_hit[p], rsp_pa[p], rsp_perm[p], at_edge, rail_ok);
+        responses_seen++;
+        port_responses_seen[p]++;
       end
     end
     drive_miss_ready();
@@ -1226,6 +1230,8 @@ module atc_tb;
   task automatic run_latency();
     bit [15:0] ctx;
     bit [56:0] va;
+    lookup_item_t item;
+    int first;
     start_block();
     make_universe();
     for (int b = 0; b < 8; b++) begin
@@ -1249,14 +1255,23 @@ module atc_tb;
       wait_quiet();
     end
 
-    // four a cycle, each port on its own bank
+    // four a cycle, each port on its own bank, while ranges inside one 2 MB page go to the other four banks
     look_mode = LOOK_AIMED;
     look_percent = 100;
     for (int round = 0; round < 4; round++) begin
       for (int p = 0; p < 4; p++) begin
         aimed_bank[p] = (round % 2 == 0) ? p : p + 4;
       end
-      wait_cycles(150);
+      for (int i = 0; i < 5; i++) begin
+        wait_cycles(20);
+        item = pool[(round % 2 == 0) ? 4 + i % 4 : i % 4][random_below(6)];
+        first = random_below(32);
+        invalidate(range_inv(item.ctx, {item.va[56:21], 5'(first), 16'h0000}, 1 + random_below(32 - first)));
+      end
+      wait_cycles(50);
+      while (op_queue.size() != 0 || inv_offer || scoreboard.invs_held() != 0) begin
+        @(posedge clk);
+      end
     end
     stop_traffic();
     wait_quiet();
@@ -1278,6 +1293,11 @@ module atc_tb;
     bit [35:0] giga_phys [20];
     bit [56:0] high_a;
     bit [56:0] high_b;
+    bit [56:0] way_base;
+    bit [56:0] way_region_va [8][8];
+    bit [56:0] way_page_va [8][8];
+    bit [35:0] way_region_pa [8][8];
+    bit [35:0] way_page_pa [8][8];
     start_block();
     ctx = test_ctx();
     ctx2 = test_ctx();
@@ -1490,6 +1510,88 @@ module atc_tb;
     expect_hit(ctx, set_va[3][2], region_pa(other[26], set_va[3][2]), perm_a);
     expect_hit(ctx, set_va[3][3], region_pa(other[27], set_va[3][3]), perm_a);
     wait_quiet();
+
+    // phase 5, in a region set and a 2 MB set of every bank: A, B and C fill the set and C evicts A. With C
+    // invalidated, D takes the empty way 0 although the replacement bit names way 1. E and F then evict B and D.
+    // G evicts E and is invalidated, so H takes the empty way 1 while the bit names way 0.
+    ctx = test_ctx();
+    for (int b = 0; b < 8; b++) begin
+      way_base = aim_set({9'(rand32()), 48'(rand64())} & ~57'h1f_ffff, ctx, b, 40 + b, 2 + random_below(2));
+      for (int t = 0; t < 8; t++) begin
+        way_region_va[b][t] = {9'(t * 61 + 3), way_base[47:0]};
+        way_page_va[b][t] = {9'(t * 61 + 7), way_base[47:21], 21'h0};
+        way_region_pa[b][t] = 36'(rand64());
+        way_page_pa[b][t] = 36'(rand64());
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int b = 0; b < 8; b++) begin
+        fill(2'd0, ctx, way_region_va[b][t], way_region_pa[b][t], perm_a);
+        fill(2'd1, ctx, way_page_va[b][t], way_page_pa[b][t], perm_b);
+        if (t == 2) begin
+          invalidate(range_inv(ctx, way_region_va[b][t], 1));
+          invalidate(range_inv(ctx, way_page_va[b][t], 32));
+        end
+      end
+    end
+    fence();
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (t == 1 || t == 3) begin
+          expect_hit(ctx, way_region_va[b][t], region_pa(way_region_pa[b][t], way_region_va[b][t]), perm_a);
+          expect_hit(ctx, page_va(way_page_va[b][t], 9), page2m_pa(way_page_pa[b][t], page_va(way_page_va[b][t], 9)),
+                     perm_b);
+        end else begin
+          expect_miss(ctx, way_region_va[b][t]);
+          expect_miss(ctx, page_va(way_page_va[b][t], 9));
+        end
+      end
+    end
+    wait_quiet();
+    for (int t = 4; t < 6; t++) begin
+      for (int b = 0; b < 8; b++) begin
+        fill(2'd0, ctx, way_region_va[b][t], way_region_pa[b][t], perm_a);
+        fill(2'd1, ctx, way_page_va[b][t], way_page_pa[b][t], perm_b);
+      end
+    end
+    fence();
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 1; t < 6; t++) begin
+        if (t >= 4) begin
+          expect_hit(ctx, way_region_va[b][t], region_pa(way_region_pa[b][t], way_region_va[b][t]), perm_a);
+          expect_hit(ctx, page_va(way_page_va[b][t], 30), page2m_pa(way_page_pa[b][t], page_va(way_page_va[b][t], 30)),
+                     perm_b);
+        end else if (t != 2) begin
+          expect_miss(ctx, way_region_va[b][t]);
+          expect_miss(ctx, page_va(way_page_va[b][t], 30));
+        end
+      end
+    end
+    wait_quiet();
+    for (int t = 6; t < 8; t++) begin
+      for (int b = 0; b < 8; b++) begin
+        fill(2'd0, ctx, way_region_va[b][t], way_region_pa[b][t], perm_a);
+        fill(2'd1, ctx, way_page_va[b][t], way_page_pa[b][t], perm_b);
+        if (t == 6) begin
+          invalidate(range_inv(ctx, way_region_va[b][t], 1));
+          invalidate(range_inv(ctx, way_page_va[b][t], 32));
+        end
+      end
+    end
+    fence();
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 4; t < 8; t++) begin
+        if (t == 5 || t == 7) begin
+          expect_hit(ctx, way_region_va[b][t], region_pa(way_region_pa[b][t], way_region_va[b][t]), perm_a);
+          expect_hit(ctx, page_va(way_page_va[b][t], 17), page2m_pa(way_page_pa[b][t], page_va(way_page_va[b][t], 17)),
+                     perm_b);
+        end else begin
+          expect_miss(ctx, way_region_va[b][t]);
+          expect_miss(ctx, page_va(way_page_va[b][t], 17));
+        end
+      end
+    end
+    wait_quiet();
   endtask
 
   function automatic bit [56:0] in_giga(bit [56:0] va, int page);
@@ -1506,6 +1608,19 @@ module atc_tb;
     bit [56:0] bottom_va;
     bit [56:0] giga_va [3];
     bit [35:0] giga_phys [3];
+    bit [13:0] edge_start [6];
+    bit [20:0] edge_pages [6];
+    int edge_offset [6][3];
+    bit edge_removed [6][3];
+    bit [26:0] edge_first [6];
+    bit [56:0] edge_va [6][3];
+    bit [35:0] edge_phys [6][3];
+    bit [19:0] window;
+    int group_set [8][20];
+    bit [56:0] group_va [8][20];
+    bit [35:0] group_pa [8][20];
+    bit [56:0] kept_va [8][4];
+    bit [35:0] kept_pa [8][4];
     start_block();
     make_universe();
     ctx = test_ctx();
@@ -1598,6 +1713,94 @@ module atc_tb;
     expect_miss(ctx, page_va(va[0], 3));
     expect_miss(ctx, page_va(va[2], 3));
     expect_miss(ctx, giga_va[1]);
+    wait_quiet();
+
+    // phase 4: ranges at the edges of 1 GB pages, the last one wrapping at the top of the space
+    edge_start = '{14'h3ff0, 14'h3fff, 14'h0000, 14'h0001, 14'h3ff0, 14'h3fff};
+    edge_pages = '{21'h0_0009, 21'h0_0002, 21'h0_4000, 21'h0_4000, 21'h0_4011, 21'h0_0002};
+    edge_offset = '{'{0, 1, -1}, '{0, 1, 2}, '{0, 1, -1}, '{0, 1, 2}, '{0, 2, 3}, '{0, 1, 2}};
+    edge_removed = '{'{1, 0, 0}, '{1, 1, 0}, '{1, 0, 0}, '{1, 1, 0}, '{1, 1, 0}, '{1, 1, 0}};
+    for (int c = 0; c < 6; c++) begin
+      edge_first[c] = c == 5 ? '1 : 27'(rand32());
+      for (int e = 0; e < 3; e++) begin
+        edge_va[c][e] = {27'(edge_first[c] + 27'(edge_offset[c][e])), 30'(rand32())};
+        edge_phys[c][e] = 36'(rand64());
+        if (edge_offset[c][e] >= 0) begin
+          fill(2'd2, ctx, edge_va[c][e], edge_phys[c][e], 4'hd);
+        end
+      end
+    end
+    for (int c = 0; c < 6; c++) begin
+      invalidate(range_inv(ctx, {edge_first[c], edge_start[c], 16'h0000}, int'(edge_pages[c])));
+    end
+    wait_quiet();
+    for (int c = 0; c < 6; c++) begin
+      for (int e = 0; e < 3; e++) begin
+        if (edge_offset[c][e] < 0) begin
+          continue;
+        end
+        if (edge_removed[c][e]) begin
+          expect_miss(ctx, edge_va[c][e]);
+        end else begin
+          expect_hit(ctx, edge_va[c][e], giga_pa(edge_phys[c][e], edge_va[c][e]), 4'hd);
+        end
+      end
+    end
+    wait_quiet();
+    invalidate(scope_inv(ctx, 2'd2));
+    wait_quiet();
+
+    // phase 5: an entry in every group of every bank's walk bitmap (16 groups of region sets, four of 2 MB sets),
+    // removed by a context walk and then by a range walk. Entries of another context stay.
+    window = 20'(rand32());
+    for (int b = 0; b < 8; b++) begin
+      for (int g = 0; g < 20; g++) begin
+        group_set[b][g] = 16 * (g % 4) + random_below(16);
+        group_va[b][g] = {window, 37'(rand64()) & 37'h0f_fff0_0000};
+        if (g < 16) begin
+          group_va[b][g] = page_va(aim_set(group_va[b][g], ctx, b, group_set[b][g], g / 4), random_below(16));
+        end else begin
+          group_va[b][g] = aim_set(group_va[b][g], ctx, b, group_set[b][g], 0);
+        end
+        group_pa[b][g] = 36'(rand64());
+      end
+      for (int k = 0; k < 4; k++) begin
+        kept_va[b][k] = aim_set({window, 37'(rand64()) & 37'h0f_fff0_0000}, ctx2, b, group_set[b][4 * k], k);
+        kept_pa[b][k] = 36'(rand64());
+        fill(2'd0, ctx2, kept_va[b][k], kept_pa[b][k], 4'he);
+      end
+    end
+    for (int walk = 0; walk < 2; walk++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int g = 0; g < 20; g++) begin
+          fill(g < 16 ? 2'd0 : 2'd1, ctx, group_va[b][g], group_pa[b][g], 4'h6);
+        end
+      end
+      fence();
+      for (int b = 0; b < 8; b++) begin
+        for (int g = 0; g < 20; g++) begin
+          expect_hit(ctx, group_va[b][g], g < 16 ? region_pa(group_pa[b][g] - 36'(group_va[b][g][19:16]), group_va[b][g])
+                                                 : page2m_pa(group_pa[b][g], group_va[b][g]), 4'h6);
+        end
+      end
+      wait_quiet();
+      if (walk == 0) begin
+        invalidate(scope_inv(ctx, 2'd1));
+      end else begin
+        invalidate(range_inv(ctx, {window, 37'h0}, 2097151));
+      end
+      wait_quiet();
+      for (int b = 0; b < 8; b++) begin
+        for (int g = 0; g < 20; g++) begin
+          expect_miss(ctx, group_va[b][g]);
+        end
+        for (int k = 0; k < 4; k++) begin
+          expect_hit(ctx2, kept_va[b][k], region_pa(kept_pa[b][k], kept_va[b][k]), 4'he);
+        end
+      end
+      wait_quiet();
+    end
+    invalidate(scope_inv(ctx2, 2'd1));
     wait_quiet();
 
     // invalidations back to back, with lookups and fills racing
@@ -1904,6 +2107,12 @@ module atc_tb;
     bit [56:0] va;
     longint start;
     real rate;
+    lookup_item_t item;
+    int window_count [17] = '{default: 0};
+    int worst;
+    longint port_start [4];
+    int port_window [4][16] = '{default: '{default: 0}};
+    int port_worst = 16;
     start_block();
     make_universe();
     for (int b = 0; b < 8; b++) begin
@@ -1930,6 +2139,51 @@ module atc_tb;
       end
     end
     stop_traffic();
+    wait_quiet();
+
+    // All four ports into one bank, so that lookups wait for it in every cycle, while it applies fills and an
+    // invalidation. Each window of 17 cycles must carry at least 16 of its responses, and the ports take turns,
+    // so each window of 16 cycles carries at least three for every port.
+    worst = 17;
+    for (int b = 0; b < 8; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        aimed_bank[p] = b;
+      end
+      look_mode = LOOK_AIMED;
+      wait_cycles(60);
+      for (int i = 0; i < 3; i++) begin
+        op_queue.push_back(aimed_fill(b));
+      end
+      item = pool[b][random_below(8)];
+      invalidate(range_inv(item.ctx, {item.va[56:21], 21'h0}, 32));
+      for (int i = 0; i < 160; i++) begin
+        start = responses_seen;
+        port_start = port_responses_seen;
+        wait_cycles(1);
+        window_count[i % 17] = int'(responses_seen - start);
+        for (int p = 0; p < 4; p++) begin
+          port_window[p][i % 16] = int'(port_responses_seen[p] - port_start[p]);
+          if (i >= 15 && port_window[p].sum() < port_worst) begin
+            port_worst = port_window[p].sum();
+            if (port_worst < 3) begin
+              scoreboard.error($sformatf("port %0d had %0d lookups answered by bank %0d in the 16 cycles up to edge %0d",
+                                         p, port_worst, b, cycle));
+            end
+          end
+        end
+        if (i >= 16 && window_count.sum() < worst) begin
+          worst = window_count.sum();
+          if (worst < 16) begin
+            scoreboard.error($sformatf("bank %0d answered %0d lookups in the 17 cycles up to edge %0d while fills waited",
+                                       b, worst, cycle));
+          end
+        end
+      end
+      stop_traffic();
+      wait_quiet();
+    end
+    $display("FIGURE busy_bank_responses_per_17_cycles %0d", worst);
+    $display("FIGURE busy_bank_port_responses_per_16_cycles %0d", port_worst);
   endtask
 
   // Register map, errors, and test mode
