@@ -396,8 +396,9 @@ alone.
 context and VA[56:30] is overwritten with PA[51:30] (``fill_pa[35:14]``) and the
 permissions. Otherwise the lowest free entry is written, or, with none free, the
 entry named by a 4-bit replacement pointer, which then advances by one. The top
-visits one entry a cycle, so a 1 GB fill or invalidation takes up to 16 cycles
-and holds later fills and invalidations behind it.
+visits one entry a cycle after reading the first, so a 1 GB fill or
+invalidation takes up to 17 cycles and holds later fills and invalidations
+behind it.
 
 A lookup records which 1 GB entry it hit and reads that entry again when its
 response is formed. If a fill or invalidation changes the entry in between, the

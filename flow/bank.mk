@@ -1,6 +1,6 @@
 # Bank partition flow: synthesis to GDS, the views for the top, and the CI checks
 BANK ?= build/bank
-BANK_RTL ?= rtl/atc_pkg.sv rtl/atc_clock_gate.sv rtl/atc_rr_arbiter.sv $(sort $(wildcard rtl/atc_sram_*.sv)) \
+BANK_RTL ?= rtl/atc_pkg.sv rtl/atc_clock_gate.sv $(sort $(wildcard rtl/atc_sram_*.sv)) \
   rtl/atc_walk_bitmap.sv $(sort $(wildcard rtl/atc_bank*.sv))
 BANK_SDC := flow/sdc/atc_bank.sdc
 BANK_SIGNOFF ?= signoff/atc_bank.toml

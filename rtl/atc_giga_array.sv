@@ -1,10 +1,11 @@
 // The sixteen 1 GB entries. The four port registers search them in parallel
-// for the index of a hit, and the response stage reads the entry by that
-// index. One maintenance port fills or clears, walking the entries one a
-// cycle while the sequencer holds its request. A fill overwrites the entry of
-// its context and page, else takes the lowest free entry, else the one that
-// the replacement pointer names. A clear removes every entry of its scope
-// with a page in its range, and a fill finds its page as a range of one.
+// for the index of a hit, which the response stage reads again. One
+// maintenance port fills or clears one entry a cycle: an entry is read into a
+// register ahead of its turn, compared in its turn and acted on in the cycle
+// after, so a request takes one cycle more than the entries it visits. A fill
+// overwrites the entry of its context and page, else takes the lowest free
+// entry, else the one that the replacement pointer names, and a clear removes
+// every entry of its scope with a page in its range.
 module atc_giga_array
   import atc_pkg::*;
 (
@@ -20,10 +21,12 @@ module atc_giga_array
   output logic [PERM_W-1:0]               read_perm [NUM_PORTS],
   input  logic                            maint_valid,
   input  logic                            maint_fill,
-  input  logic [1:0]                      maint_scope,
-  input  logic [CTX_W-1:0]                maint_ctx,
-  input  logic [VA_W-31:0]                maint_first,
-  input  logic [7:0]                      maint_span,
+  input  logic [1:0]                      clear_scope,
+  input  logic [CTX_W-1:0]                clear_ctx,
+  input  logic [VA_W-31:0]                clear_first,
+  input  logic [7:0]                      clear_span,
+  input  logic [CTX_W-1:0]                fill_ctx,
+  input  logic [VA_W-31:0]                fill_vpn,
   input  logic [PA_W-31:0]                fill_pa,
   input  logic [PERM_W-1:0]               fill_perm,
   output logic                            maint_done,
@@ -42,9 +45,11 @@ module atc_giga_array
 
   giga_entry_t             entry [GIGA_ENTRIES];
   giga_entry_t             fill_entry;
+  logic                    visit_valid;
   logic [CTX_W-1:0]        visit_ctx;
   logic [VA_W-31:0]        visit_vpn;
   logic [GIGA_ENTRIES-1:0] valid;
+  logic [GIGA_ENTRIES-1:0] valid_next;
   logic [GIGA_ENTRIES-1:0] at_walk;
   logic [GIGA_ENTRIES-1:0] lowest_free;
   logic [GIGA_ENTRIES-1:0] victim;
@@ -54,12 +59,18 @@ module atc_giga_array
   logic [INDEX_W-1:0]      replace_ptr;
   logic [INDEX_W-1:0]      write_index;
   logic [INDEX_W-1:0]      walk;
-  logic                    walk_last;
+  logic [INDEX_W-1:0]      walk_next;
   logic                    visit_selected;
+  logic                    compared;
+  logic [INDEX_W-1:0]      compared_index;
+  logic                    compared_selected;
+  logic                    compared_last;
   logic                    fill;
   logic                    fill_place;
   logic                    fill_new;
-  logic [VA_W-31:0]        distance;
+  logic [8:0]              low_distance;
+  logic [VA_W-31:8]        next_high;
+  logic                    in_range;
 
   // Search
   always_comb begin
@@ -83,44 +94,74 @@ module atc_giga_array
     end
   end
 
-  // Maintenance walk, one entry a cycle. A fill stops at the entry of its
-  // page, or places itself after the last entry.
-  assign walk_last = walk == INDEX_W'(GIGA_ENTRIES - 1);
-  assign visit_ctx = entry[walk].ctx;
-  assign visit_vpn = entry[walk].vpn;
-  assign distance = visit_vpn - maint_first;
+  // Maintenance walk, one entry a cycle. The entry of the next turn is read
+  // as it will be after this edge, since the last action of a fill may write
+  // it at the same edge.
+  assign walk_next = (maint_valid && !maint_done) ? walk + INDEX_W'(1) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk <= '0;
+      compared <= 1'b0;
+      visit_valid <= 1'b0;
+    end else begin
+      walk <= walk_next;
+      compared <= maint_valid && !maint_done;
+      visit_valid <= valid_next[walk_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write[walk_next]) begin
+      visit_ctx <= fill_entry.ctx;
+      visit_vpn <= fill_entry.vpn;
+    end else begin
+      visit_ctx <= entry[walk_next].ctx;
+      visit_vpn <= entry[walk_next].vpn;
+    end
+  end
+
+  // Compare, into a register. A fill stops at the entry of its page, or
+  // places itself after the last entry. The range test avoids a long carry:
+  // the low byte of the distance from the first page decides whether the
+  // upper bits must equal those of the first page or the ones after.
+  assign low_distance = {1'b0, visit_vpn[7:0]} - {1'b0, clear_first[7:0]};
+  assign next_high = clear_first[VA_W-31:8] + 1'b1;
+  assign in_range = (low_distance[8] ? visit_vpn[VA_W-31:8] == next_high : visit_vpn[VA_W-31:8] == clear_first[VA_W-31:8])
+                    && low_distance[7:0] <= clear_span;
 
   always_comb begin
-    if (!valid[walk]) begin
+    if (!visit_valid) begin
       visit_selected = 1'b0;
-    end else if (maint_scope == SCOPE_RANGE) begin
-      visit_selected = visit_ctx == maint_ctx && distance[VA_W-31:8] == '0 && distance[7:0] <= maint_span;
-    end else if (maint_scope == SCOPE_CONTEXT) begin
-      visit_selected = visit_ctx == maint_ctx;
+    end else if (maint_fill) begin
+      visit_selected = visit_ctx == fill_ctx && visit_vpn == fill_vpn;
+    end else if (clear_scope == SCOPE_RANGE) begin
+      visit_selected = visit_ctx == clear_ctx && in_range;
+    end else if (clear_scope == SCOPE_CONTEXT) begin
+      visit_selected = visit_ctx == clear_ctx;
     end else begin
       visit_selected = 1'b1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    compared_index <= walk;
+    compared_selected <= visit_selected;
+    compared_last <= walk == INDEX_W'(GIGA_ENTRIES - 1);
+  end
+
+  // Action on the compared entry
   always_comb begin
     for (int i = 0; i < GIGA_ENTRIES; i++) begin
-      at_walk[i] = walk == INDEX_W'(i);
+      at_walk[i] = compared_index == INDEX_W'(i);
     end
   end
 
-  assign fill = maint_valid && maint_fill;
-  assign fill_place = fill && (visit_selected || walk_last);
-  assign fill_new = !visit_selected;
-  assign maint_done = maint_valid && (maint_fill ? fill_place : walk_last);
-  assign clear = (maint_valid && !maint_fill && visit_selected) ? at_walk : '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !maint_valid || maint_done) begin
-      walk <= '0;
-    end else begin
-      walk <= walk + INDEX_W'(1);
-    end
-  end
+  assign fill = maint_valid && maint_fill && compared;
+  assign fill_place = fill && (compared_selected || compared_last);
+  assign fill_new = !compared_selected;
+  assign maint_done = maint_valid && compared && (maint_fill ? fill_place : compared_last);
+  assign clear = (maint_valid && !maint_fill && compared && compared_selected) ? at_walk : '0;
 
   // Fill placement
   assign lowest_free = ~valid & (valid + GIGA_ENTRIES'(1));
@@ -164,8 +205,8 @@ module atc_giga_array
     end
   end
 
-  assign fill_entry.ctx = maint_ctx;
-  assign fill_entry.vpn = maint_first;
+  assign fill_entry.ctx = fill_ctx;
+  assign fill_entry.vpn = fill_vpn;
   assign fill_entry.pa = fill_pa;
   assign fill_entry.perm = fill_perm;
 
@@ -187,12 +228,14 @@ module atc_giga_array
     assign entry[i] = stored;
   end
 
+  assign valid_next = (valid & ~clear) | write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       replace_ptr <= '0;
     end else begin
-      valid <= (valid & ~clear) | write;
+      valid <= valid_next;
       if (fill_place && fill_new && valid == '1) begin
         replace_ptr <= replace_ptr + INDEX_W'(1);
       end

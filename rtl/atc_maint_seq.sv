@@ -42,10 +42,12 @@ module atc_maint_seq
   input  logic [NUM_BANKS-1:0] inv_fin,
   output logic                 giga_valid,
   output logic                 giga_fill,
-  output logic [1:0]           giga_scope,
+  output logic [1:0]           clear_scope,
+  output logic [CTX_W-1:0]     clear_ctx,
+  output logic [VA_W-31:0]     clear_first,
+  output logic [7:0]           clear_span,
   output logic [CTX_W-1:0]     giga_ctx,
-  output logic [VA_W-31:0]     giga_first,
-  output logic [7:0]           giga_span,
+  output logic [VA_W-31:0]     giga_vpn,
   output logic [PA_W-31:0]     giga_pa,
   output logic [PERM_W-1:0]    giga_perm,
   input  logic                 giga_done,
@@ -61,6 +63,7 @@ module atc_maint_seq
     logic [PA_W-1:16]  pa;
     logic [PERM_W-1:0] perm;
     logic [1:0]        size;
+    logic [BANK_W-1:0] bank;
   } fill_entry_t;
 
   typedef struct packed {
@@ -87,6 +90,12 @@ module atc_maint_seq
   logic                  inv_held_next;
   logic [1:0]            fills_ahead;
   logic [2:0]            tracker_count;
+  logic [6:0]            inv_end;
+  logic                  inv_settled;
+  logic [BANK_W-1:0]     inv_bank;
+  logic                  inv_in_page;
+  logic [7:0]            inv_span;
+  logic                  inv_due;
 
   logic                 inv_first;
   logic [BANK_W-1:0]    fill_bank;
@@ -94,9 +103,6 @@ module atc_maint_seq
   logic                 fill_turn;
   logic                 fill_issue;
   logic                 fill_to_op;
-  logic [BANK_W-1:0]    inv_bank;
-  logic [6:0]           inv_end;
-  logic                 inv_local;
   logic [NUM_BANKS-1:0] inv_targets;
   logic                 inv_issue;
   logic [2:0]           inv_kind;
@@ -113,13 +119,12 @@ module atc_maint_seq
   logic                 giga_fill_done;
   logic                 clear_valid;
   logic                 clear_clk;
-  logic [1:0]           clear_scope;
-  logic [CTX_W-1:0]     clear_ctx;
-  logic [VA_W-31:0]     clear_first;
-  logic [7:0]           clear_span;
-  logic [PAGES_W:0]     last_page;
+  logic [1:0]           span_step;
+  logic [7:0]           span_base;
+  logic [7:0]           span;
 
-  // Fill queue
+  // Fill queue. The bank is hashed on the way in, to keep it off the issue
+  // path.
   assign fill_fire = fill_valid && fill_ready;
 
   assign fill_incoming.ctx = fill_ctx;
@@ -127,6 +132,7 @@ module atc_maint_seq
   assign fill_incoming.pa = fill_pa;
   assign fill_incoming.perm = fill_perm;
   assign fill_incoming.size = fill_size;
+  assign fill_incoming.bank = hash_bank(fill_ctx, fill_va[VA_W-1:21]);
 
   for (genvar i = 0; i < FILL_DEPTH; i++) begin : g_fill
     atc_clock_gate u_gate (
@@ -218,8 +224,46 @@ module atc_maint_seq
     end
   end
 
-  // Issue, one request a cycle in acceptance order
-  assign inv_first = inv_held && fills_ahead == '0;
+  // Invalidation fields that take arithmetic, registered from the held
+  // invalidation, which leaves no earlier than the cycle after it was taken.
+  // A range inside one 2 MB page goes to its bank alone. The 1 GB span counts
+  // the pages after the first one that the range reaches. It is the upper
+  // bits of the page count, one less or one more as the lower bits and the
+  // start within its 1 GB page add up, and all three are formed at once to
+  // keep the carry short.
+  assign inv_end = 7'(inv_entry.va[20:16]) + 7'(inv_entry.pages[5:0]);
+  assign span_step = 2'((16'(inv_entry.va[29:16]) + 16'(inv_entry.pages[13:0]) - 16'd1) >> 14);
+  assign span_base = 8'(inv_entry.pages[PAGES_W-1:14]);
+
+  always_comb begin
+    if (span_step[1]) begin
+      span = span_base - 8'd1;
+    end else if (span_step[0]) begin
+      span = span_base + 8'd1;
+    end else begin
+      span = span_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inv_bank <= hash_bank(inv_entry.ctx, inv_entry.va[VA_W-1:21]);
+    inv_in_page <= inv_entry.scope == SCOPE_RANGE && inv_entry.pages != '0
+                   && inv_entry.pages[PAGES_W-1:6] == '0 && inv_end <= 7'd32;
+    inv_span <= span;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_settled <= 1'b0;
+    end else begin
+      inv_settled <= inv_held && !inv_issue;
+    end
+  end
+
+  // Issue, one request a cycle in acceptance order. Fills behind a due
+  // invalidation wait while its fields settle.
+  assign inv_due = inv_held && fills_ahead == '0;
+  assign inv_first = inv_due && inv_settled;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -227,24 +271,19 @@ module atc_maint_seq
     end
   end
 
-  assign fill_bank = hash_bank(fill_head.ctx, fill_head.va[VA_W-1:21]);
+  assign fill_bank = fill_head.bank;
   assign fill_for_banks = fill_head.size == SIZE_64K || fill_head.size == SIZE_2M;
-  assign fill_turn = fill_count != '0 && !inv_first;
+  assign fill_turn = fill_count != '0 && !inv_due;
   assign fill_to_op = fill_turn && fill_for_banks && to_banks && has_credit[fill_bank];
   assign fill_issue = fill_head.size == SIZE_1G ? giga_fill_done
                                                 : fill_turn && !(fill_for_banks && to_banks && !has_credit[fill_bank]);
 
-  // A range inside one 2 MB page goes to its bank alone. An empty range still
-  // goes to every bank, so its inv_done orders the fills before it.
-  assign inv_bank = hash_bank(inv_entry.ctx, inv_entry.va[VA_W-1:21]);
-  assign inv_end = 7'(inv_entry.va[20:16]) + 7'(inv_entry.pages[5:0]);
-  assign inv_local = inv_entry.scope == SCOPE_RANGE && inv_entry.pages != '0
-                     && inv_entry.pages[PAGES_W-1:6] == '0 && inv_end <= 7'd32;
-
+  // An empty range still goes to every bank, so its inv_done orders the fills
+  // before it.
   always_comb begin
     if (!to_banks) begin
       inv_targets = '0;
-    end else if (inv_local) begin
+    end else if (inv_in_page) begin
       inv_targets = NUM_BANKS'(1) << inv_bank;
     end else begin
       inv_targets = '1;
@@ -254,7 +293,7 @@ module atc_maint_seq
   always_comb begin
     case (inv_entry.scope)
       SCOPE_RANGE: begin
-        inv_kind = inv_local ? OP_INV_LOCAL : OP_INV_RANGE;
+        inv_kind = inv_in_page ? OP_INV_LOCAL : OP_INV_RANGE;
       end
       SCOPE_CONTEXT: begin
         inv_kind = OP_INV_CONTEXT;
@@ -345,19 +384,13 @@ module atc_maint_seq
 
   assign giga_valid = clear_valid || giga_fill_request;
   assign giga_fill = !clear_valid;
-  assign giga_scope = clear_valid ? clear_scope : SCOPE_RANGE;
-  assign giga_ctx = clear_valid ? clear_ctx : fill_head.ctx;
-  assign giga_first = clear_valid ? clear_first : fill_head.va[VA_W-1:30];
-  assign giga_span = clear_valid ? clear_span : '0;
+  assign giga_ctx = fill_head.ctx;
+  assign giga_vpn = fill_head.va[VA_W-1:30];
   assign giga_pa = fill_head.pa[PA_W-1:30];
   assign giga_perm = fill_head.perm;
 
   // 1 GB clear, from the cycle after the invalidation leaves until the array
-  // has visited every entry. The span counts the 1 GB pages after the first
-  // one that the range reaches, and the last page is counted from the start
-  // of the first 1 GB page.
-  assign last_page = (PAGES_W+1)'(inv_entry.va[29:16]) + (PAGES_W+1)'(inv_entry.pages) - (PAGES_W+1)'(1);
-
+  // has visited every entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_valid <= 1'b0;
@@ -379,7 +412,7 @@ module atc_maint_seq
     clear_scope <= inv_entry.scope;
     clear_ctx <= inv_entry.ctx;
     clear_first <= inv_entry.va[VA_W-1:30];
-    clear_span <= 8'(last_page >> 14);
+    clear_span <= inv_span;
   end
 
   // Tracker

@@ -16,7 +16,7 @@ module atc_pwr_ctrl
   input  logic [NUM_BANKS-1:0] init_done,
   input  logic                 drain_idle,
   output logic                 pwr_off_req,
-  output logic                 clamp_open,
+  output logic [NUM_BANKS-1:0] clamp_open,
   output logic [NUM_BANKS-1:0] bank_clk,
   output logic                 bank_rst_n,
   output logic                 to_banks,
@@ -41,24 +41,37 @@ module atc_pwr_ctrl
     POWER_DOWN = 3'd5
   } power_state_t;
 
-  power_state_t       state;
-  power_state_t       state_next;
-  logic [COUNT_W-1:0] count;
-  logic [COUNT_W-1:0] count_next;
-  logic               clocks_on;
-  logic               clocks_next;
-  logic               release_next;
-  logic               clamp_reg;
-  logic               clamp_next;
-  logic               rail_err_set;
-  logic               init_err_set;
-  logic               pwr_good_sync;
+  power_state_t         state;
+  power_state_t         state_next;
+  logic [COUNT_W-1:0]   count;
+  logic [COUNT_W-1:0]   count_next;
+  logic                 clocks_on;
+  logic                 clocks_next;
+  logic                 release_next;
+  logic [NUM_BANKS-1:0] clamp_reg;
+  logic                 clamp_next;
+  logic                 rail_err_set;
+  logic                 init_err_set;
+  logic                 pwr_good_sync;
+  logic                 drained;
 
   atc_sync u_pwr_good_sync (
     .clk(clk),
     .in(pwr_good),
     .out(pwr_good_sync)
   );
+
+  // Drain, seen a cycle late to keep the slots' long path off the clamp
+  // registers beside the banks. Nothing new reaches the banks in DRAIN, so
+  // an idle drain stays idle. The first DRAIN cycle never counts, since the
+  // last ON cycle may still send work.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= state == DRAIN && drain_idle;
+    end
+  end
 
   assign rail_loss = !pwr_good_sync && ((state == POWER_UP && clocks_on) || state == CLEAR || state == ON || state == DRAIN);
   assign to_banks = state == ON && pwr_good_sync;
@@ -71,7 +84,7 @@ module atc_pwr_ctrl
     count_next = count;
     clocks_next = clocks_on;
     release_next = bank_rst_n;
-    clamp_next = clamp_reg;
+    clamp_next = clamp_reg[0];
     rail_err_set = 1'b0;
     init_err_set = 1'b0;
     if (rail_loss) begin
@@ -132,7 +145,7 @@ module atc_pwr_ctrl
           end
         end
         DRAIN: begin
-          if (drain_idle) begin
+          if (drained) begin
             state_next = POWER_DOWN;
             clocks_next = 1'b0;
             release_next = 1'b0;
@@ -157,20 +170,21 @@ module atc_pwr_ctrl
       count <= '0;
       clocks_on <= 1'b0;
       bank_rst_n <= 1'b0;
-      clamp_reg <= 1'b0;
+      clamp_reg <= '0;
       pwr_off_req <= 1'b0;
     end else begin
       state <= state_next;
       count <= count_next;
       clocks_on <= clocks_next;
       bank_rst_n <= release_next;
-      clamp_reg <= clamp_next;
+      clamp_reg <= {NUM_BANKS{clamp_next}};
       pwr_off_req <= !test_mode && (state_next == POWER_DOWN || state_next == OFF);
     end
   end
 
-  // Test mode opens the clamps and the clock gates
-  assign clamp_open = clamp_reg || test_mode;
+  // Test mode opens the clamps and the clock gates. Each bank has its own copy
+  // of the clamp register, placed beside its clamps.
+  assign clamp_open = clamp_reg | {NUM_BANKS{test_mode}};
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     atc_clock_gate u_clock_gate (

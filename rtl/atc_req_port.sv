@@ -25,10 +25,13 @@ module atc_req_port
 
   logic       fire;
   logic       data_clk;
-  logic [4:0] free_count;
-  logic [4:0] free_needed;
-  logic       slots_ok;
-  logic       credits_ok;
+  logic [1:0] free_pair [SLOTS_PER_PORT/2];
+  logic [1:0] free_quad [SLOTS_PER_PORT/4];
+  logic [1:0] free_octet [2];
+  logic [1:0] free_count;
+  logic [1:0] free_needed;
+  logic       ready_idle;
+  logic       ready_transfer;
 
   assign fire = req_valid && req_ready;
 
@@ -56,25 +59,39 @@ module atc_req_port
     end
   end
 
-  // Ready
+  // Ready needs at most three free slots, so they are counted up to three
+  function automatic logic [1:0] add_capped(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return sum > 3'd3 ? 2'd3 : sum[1:0];
+  endfunction
+
   always_comb begin
-    free_count = '0;
-    for (int i = 0; i < SLOTS_PER_PORT; i++) begin
-      free_count = free_count + 5'(!slot_busy[i]);
+    for (int i = 0; i < SLOTS_PER_PORT / 2; i++) begin
+      free_pair[i] = 2'(!slot_busy[2*i]) + 2'(!slot_busy[2*i+1]);
     end
+    for (int i = 0; i < SLOTS_PER_PORT / 4; i++) begin
+      free_quad[i] = add_capped(free_pair[2*i], free_pair[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      free_octet[i] = add_capped(free_quad[2*i], free_quad[2*i+1]);
+    end
+    free_count = add_capped(free_octet[0], free_octet[1]);
   end
 
   // The lookup in the port register takes a slot at this edge and a transfer
   // now takes one at the next; slots freed at this edge are counted later.
-  assign free_needed = 5'd1 + 5'(lookup_valid) + 5'(fire);
-  assign slots_ok = free_count >= free_needed;
-  assign credits_ok = fire ? credit_spare : credit_any;
+  // Both outcomes are ready before the transfer is known, which then only
+  // selects between them beside the pin.
+  assign free_needed = 2'd1 + 2'(lookup_valid);
+  assign ready_idle = free_count >= free_needed && credit_any;
+  assign ready_transfer = free_count > free_needed && credit_spare;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= slots_ok && credits_ok;
+      req_ready <= fire ? ready_transfer : ready_idle;
     end
   end
 

@@ -19,8 +19,6 @@ module atc_rsp_arb
   input  logic                 own_drop,
   output logic [NUM_BANKS-1:0] bank_grant,
   output logic                 own_grant,
-  output logic                 select_valid,
-  output logic [SLOT_W-1:0]    select_slot,
   output logic                 result_valid,
   output logic [SLOT_W-1:0]    result_slot,
   output logic                 result_drop,
@@ -31,6 +29,8 @@ module atc_rsp_arb
 
   logic [NUM_BANKS-1:0] bank_request;
   logic [NUM_BANKS:0]   grant;
+  logic                 select_valid;
+  logic [SLOT_W-1:0]    select_slot;
   logic                 select_drop;
   logic                 select_hit;
   logic [PA_W-17:0]     select_pa;

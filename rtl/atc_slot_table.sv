@@ -32,8 +32,6 @@ module atc_slot_table
   output logic [SLOT_W-1:0]               own_slot,
   output logic                            own_drop,
   input  logic                            own_grant,
-  input  logic                            select_valid,
-  input  logic [SLOT_W-1:0]               select_slot,
   input  logic                            result_valid,
   input  logic [SLOT_W-1:0]               result_slot,
   input  logic                            result_drop,
@@ -63,7 +61,6 @@ module atc_slot_table
     AT_BANK,
     OWN,
     OWN_MISS,
-    SELECTED,
     MISS_WAIT,
     MISS_SENT
   } slot_state_t;
@@ -80,10 +77,14 @@ module atc_slot_table
   logic [SLOTS_PER_PORT-1:0] alloc_onehot;
   logic [SLOTS_PER_PORT-1:0] write;
   logic [SLOTS_PER_PORT-1:0] slot_clk;
-  logic [SLOTS_PER_PORT-1:0] selected;
   logic [SLOTS_PER_PORT-1:0] responding;
   logic [SLOTS_PER_PORT-1:0] own_request;
-  logic [SLOTS_PER_PORT-1:0] own_onehot;
+  logic [SLOTS_PER_PORT-1:0] own_candidate;
+  logic [SLOTS_PER_PORT-1:0] own_choice;
+  logic [SLOTS_PER_PORT-1:0] own_held;
+  logic [SLOT_W-1:0]         own_choice_slot;
+  logic                      own_choice_drop;
+  logic                      own_load;
   logic [SLOTS_PER_PORT-1:0] held_by_bank;
   logic                      result_giga;
   logic                      final_hit;
@@ -154,7 +155,9 @@ module atc_slot_table
     end
   end
 
-  // Own answers, round robin over the slots
+  // Own answers, round robin over the slots into a register that the
+  // response arbiter reads, so that its choice does not wait for this one.
+  // The answer taken at this edge is left out of the next choice.
   always_comb begin
     for (int s = 0; s < SLOTS_PER_PORT; s++) begin
       own_request[s] = state[s] == OWN || state[s] == OWN_MISS;
@@ -163,28 +166,47 @@ module atc_slot_table
     end
   end
 
+  assign own_load = !own_valid || own_grant;
+  assign own_candidate = own_request & ~own_held & ~responding;
+
   atc_rr_arbiter #(
     .WIDTH(SLOTS_PER_PORT)
   ) u_own_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(own_request),
-    .advance(own_grant),
-    .grant(own_onehot)
+    .request(own_candidate),
+    .advance(own_load),
+    .grant(own_choice)
   );
 
   always_comb begin
-    own_slot = '0;
-    own_drop = 1'b0;
+    own_choice_slot = '0;
+    own_choice_drop = 1'b0;
     for (int s = 0; s < SLOTS_PER_PORT; s++) begin
-      if (own_onehot[s]) begin
-        own_slot = own_slot | SLOT_W'(s);
-        own_drop = own_drop | (state[s] == OWN_MISS);
+      if (own_choice[s]) begin
+        own_choice_slot = own_choice_slot | SLOT_W'(s);
+        own_choice_drop = own_choice_drop | (state[s] == OWN_MISS);
       end
     end
   end
 
-  assign own_valid = own_request != '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_valid <= 1'b0;
+      own_held <= '0;
+    end else if (own_load) begin
+      own_valid <= own_candidate != '0;
+      own_held <= own_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_load) begin
+      own_slot <= own_choice_slot;
+      own_drop <= own_choice_drop;
+    end
+  end
+
   assign bank_held = held_by_bank != '0;
 
   // Response join
@@ -219,16 +241,18 @@ module atc_slot_table
     end
   end
 
-  // Slot states
+  // Slot states. A slot waits for its answer until the cycle in which the
+  // response register takes it, one cycle after its selection, so that the
+  // selection's long path from the banks ends in the response arbiter.
   always_comb begin
     for (int s = 0; s < SLOTS_PER_PORT; s++) begin
-      selected[s] = select_valid && select_slot == SLOT_W'(s);
       responding[s] = result_valid && result_slot == SLOT_W'(s);
     end
   end
 
   // A result already selected at the edge of a rail loss is still answered
-  // from the bank. Every other slot that the banks hold becomes a miss.
+  // from the bank, even where its slot has become a miss at that edge. Every
+  // other slot that the banks hold becomes a miss.
   always_comb begin
     for (int s = 0; s < SLOTS_PER_PORT; s++) begin
       state_next[s] = state[s];
@@ -239,19 +263,14 @@ module atc_slot_table
           end
         end
         AT_BANK: begin
-          if (selected[s]) begin
-            state_next[s] = SELECTED;
+          if (responding[s]) begin
+            state_next[s] = final_hit ? FREE : MISS_WAIT;
           end else if (rail_loss) begin
             state_next[s] = OWN_MISS;
           end
         end
         OWN,
         OWN_MISS: begin
-          if (selected[s]) begin
-            state_next[s] = SELECTED;
-          end
-        end
-        SELECTED: begin
           if (responding[s]) begin
             state_next[s] = final_hit ? FREE : MISS_WAIT;
           end
@@ -277,7 +296,7 @@ module atc_slot_table
   // handshake, which never changes them
   always_comb begin
     for (int s = 0; s < SLOTS_PER_PORT; s++) begin
-      wait_next[s] = state[s] inside {AT_BANK, OWN, OWN_MISS} || (state[s] == SELECTED && !responding[s]) || write[s];
+      wait_next[s] = (state[s] inside {AT_BANK, OWN, OWN_MISS} && !responding[s]) || write[s];
     end
   end
 

@@ -155,8 +155,6 @@ module lyndhurst_atc
   logic [SLOT_W-1:0]         own_slot [NUM_PORTS];
   logic [NUM_PORTS-1:0]      own_drop;
   logic [NUM_PORTS-1:0]      own_grant;
-  logic [NUM_PORTS-1:0]      select_valid;
-  logic [SLOT_W-1:0]         select_slot [NUM_PORTS];
   logic [NUM_PORTS-1:0]      result_valid;
   logic [SLOT_W-1:0]         result_slot [NUM_PORTS];
   logic [NUM_PORTS-1:0]      result_drop;
@@ -213,14 +211,16 @@ module lyndhurst_atc
   logic              giga_valid;
   logic              giga_fill;
   logic              giga_done;
-  logic [1:0]        giga_scope;
+  logic [1:0]        clear_scope;
+  logic [CTX_W-1:0]  clear_ctx;
+  logic [VA_W-31:0]  clear_first;
+  logic [7:0]        clear_span;
   logic [CTX_W-1:0]  giga_ctx;
-  logic [VA_W-31:0]  giga_first;
-  logic [7:0]        giga_span;
+  logic [VA_W-31:0]  giga_vpn;
   logic [PA_W-31:0]  giga_pa;
   logic [PERM_W-1:0] giga_perm;
 
-  logic                 clamp_open;
+  logic [NUM_BANKS-1:0] clamp_open;
   logic [NUM_BANKS-1:0] bank_clk;
   logic                 bank_rst_n;
   logic                 to_banks;
@@ -232,6 +232,9 @@ module lyndhurst_atc
   logic                 status_init_err;
   logic                 banks_on;
   logic                 err_clr;
+
+  logic [NUM_BANKS*4-1:0] scan_in_stage;
+  logic [NUM_BANKS*4-1:0] scan_out_stage;
 
   // Core reset
   atc_reset_sync u_reset_sync (
@@ -335,8 +338,6 @@ module lyndhurst_atc
       .own_slot(own_slot[p]),
       .own_drop(own_drop[p]),
       .own_grant(own_grant[p]),
-      .select_valid(select_valid[p]),
-      .select_slot(select_slot[p]),
       .result_valid(result_valid[p]),
       .result_slot(result_slot[p]),
       .result_drop(result_drop[p]),
@@ -393,8 +394,6 @@ module lyndhurst_atc
       .own_drop(own_drop[p]),
       .bank_grant(bank_grant[p]),
       .own_grant(own_grant[p]),
-      .select_valid(select_valid[p]),
-      .select_slot(select_slot[p]),
       .result_valid(result_valid[p]),
       .result_slot(result_slot[p]),
       .result_drop(result_drop[p]),
@@ -462,10 +461,12 @@ module lyndhurst_atc
     .read_perm(giga_read_perm),
     .maint_valid(giga_valid),
     .maint_fill(giga_fill),
-    .maint_scope(giga_scope),
-    .maint_ctx(giga_ctx),
-    .maint_first(giga_first),
-    .maint_span(giga_span),
+    .clear_scope(clear_scope),
+    .clear_ctx(clear_ctx),
+    .clear_first(clear_first),
+    .clear_span(clear_span),
+    .fill_ctx(giga_ctx),
+    .fill_vpn(giga_vpn),
     .fill_pa(giga_pa),
     .fill_perm(giga_perm),
     .maint_done(giga_done),
@@ -530,10 +531,12 @@ module lyndhurst_atc
     .inv_fin(inv_fin),
     .giga_valid(giga_valid),
     .giga_fill(giga_fill),
-    .giga_scope(giga_scope),
+    .clear_scope(clear_scope),
+    .clear_ctx(clear_ctx),
+    .clear_first(clear_first),
+    .clear_span(clear_span),
     .giga_ctx(giga_ctx),
-    .giga_first(giga_first),
-    .giga_span(giga_span),
+    .giga_vpn(giga_vpn),
     .giga_pa(giga_pa),
     .giga_perm(giga_perm),
     .giga_done(giga_done),
@@ -584,26 +587,40 @@ module lyndhurst_atc
     .err_clr(err_clr)
   );
 
-  // Scan
-  assign scan_out = {4'b0000,
-                     bank_out[7].scan_out,
-                     bank_out[6].scan_out,
-                     bank_out[5].scan_out,
-                     bank_out[4].scan_out,
-                     bank_out[3].scan_out,
-                     bank_out[2].scan_out,
-                     bank_out[1].scan_out,
-                     bank_out[0].scan_out};
+  // Scan stages at the west edge
+  // Each bank chain passes one register on its way in and one on its way out,
+  // because a scan port's budget leaves too little of the cycle to cross the
+  // die. These registers belong to the bank chains and stay out of the top's own.
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[NUM_BANKS*4-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      scan_out_stage <= '0;
+    end else begin
+      scan_out_stage <= {bank_out[7].scan_out,
+                         bank_out[6].scan_out,
+                         bank_out[5].scan_out,
+                         bank_out[4].scan_out,
+                         bank_out[3].scan_out,
+                         bank_out[2].scan_out,
+                         bank_out[1].scan_out,
+                         bank_out[0].scan_out};
+    end
+  end
+
+  assign scan_out = {4'b0000, scan_out_stage};
 
   // Bank clamps
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp0 (.in(bank_raw[0]), .open(clamp_open), .out(bank_out[0]));
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp1 (.in(bank_raw[1]), .open(clamp_open), .out(bank_out[1]));
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp2 (.in(bank_raw[2]), .open(clamp_open), .out(bank_out[2]));
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp3 (.in(bank_raw[3]), .open(clamp_open), .out(bank_out[3]));
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp4 (.in(bank_raw[4]), .open(clamp_open), .out(bank_out[4]));
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp5 (.in(bank_raw[5]), .open(clamp_open), .out(bank_out[5]));
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp6 (.in(bank_raw[6]), .open(clamp_open), .out(bank_out[6]));
-  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp7 (.in(bank_raw[7]), .open(clamp_open), .out(bank_out[7]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp0 (.in(bank_raw[0]), .open(clamp_open[0]), .out(bank_out[0]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp1 (.in(bank_raw[1]), .open(clamp_open[1]), .out(bank_out[1]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp2 (.in(bank_raw[2]), .open(clamp_open[2]), .out(bank_out[2]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp3 (.in(bank_raw[3]), .open(clamp_open[3]), .out(bank_out[3]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp4 (.in(bank_raw[4]), .open(clamp_open[4]), .out(bank_out[4]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp5 (.in(bank_raw[5]), .open(clamp_open[5]), .out(bank_out[5]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp6 (.in(bank_raw[6]), .open(clamp_open[6]), .out(bank_out[6]));
+  atc_iso_clamp #(.WIDTH($bits(bank_out_t))) u_clamp7 (.in(bank_raw[7]), .open(clamp_open[7]), .out(bank_out[7]));
 
   // Banks
   atc_bank u_bank0 (
@@ -611,7 +628,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:0]),
+    .scan_in(scan_in_stage[3:0]),
     .scan_out(bank_raw[0].scan_out),
     .lk_valid(bank_lk_valid[0]),
     .lk_slot(lk_slot),
@@ -644,7 +661,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
+    .scan_in(scan_in_stage[7:4]),
     .scan_out(bank_raw[1].scan_out),
     .lk_valid(bank_lk_valid[1]),
     .lk_slot(lk_slot),
@@ -677,7 +694,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
+    .scan_in(scan_in_stage[11:8]),
     .scan_out(bank_raw[2].scan_out),
     .lk_valid(bank_lk_valid[2]),
     .lk_slot(lk_slot),
@@ -710,7 +727,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
+    .scan_in(scan_in_stage[15:12]),
     .scan_out(bank_raw[3].scan_out),
     .lk_valid(bank_lk_valid[3]),
     .lk_slot(lk_slot),
@@ -743,7 +760,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
+    .scan_in(scan_in_stage[19:16]),
     .scan_out(bank_raw[4].scan_out),
     .lk_valid(bank_lk_valid[4]),
     .lk_slot(lk_slot),
@@ -776,7 +793,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:20]),
+    .scan_in(scan_in_stage[23:20]),
     .scan_out(bank_raw[5].scan_out),
     .lk_valid(bank_lk_valid[5]),
     .lk_slot(lk_slot),
@@ -809,7 +826,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[27:24]),
+    .scan_in(scan_in_stage[27:24]),
     .scan_out(bank_raw[6].scan_out),
     .lk_valid(bank_lk_valid[6]),
     .lk_slot(lk_slot),
@@ -842,7 +859,7 @@ module lyndhurst_atc
     .rst_n(bank_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:28]),
+    .scan_in(scan_in_stage[31:28]),
     .scan_out(bank_raw[7].scan_out),
     .lk_valid(bank_lk_valid[7]),
     .lk_slot(lk_slot),
