@@ -15,6 +15,15 @@ include flow/bank.mk
 -include tb/bench.mk
 -include $(wildcard tests/*/*.mk)
 -include model/model.mk
+include flow/ci.mk
 
 .PHONY: ci
-ci: $(CI_TARGETS)
+# Every check runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else echo "CI check $$target failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

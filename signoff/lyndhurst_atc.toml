@@ -3,6 +3,9 @@ include = ["signoff/lyndhurst_atc.limits.toml", "signoff/lyndhurst_atc.sources.t
 design = "designs/lyndhurst_atc.json"
 patience = 4
 
+[vars]
+bank_views = "build/bank/views"
+
 [files]
 synth = "build/top/synth/synth.v"
 def = "build/top/final.def"
@@ -30,9 +33,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "atc_bank"
-lef = "build/bank/views/atc_bank.lef"
+lef = "$bank_views/atc_bank.lef"
 gds = "build/bank/final.gds"
-lib = { slow = "build/bank/views/atc_bank_slow.lib", typical = "build/bank/views/atc_bank_typical.lib", fast = "build/bank/views/atc_bank_fast.lib" }
+lib = { slow = "$bank_views/atc_bank_slow.lib", typical = "$bank_views/atc_bank_typical.lib", fast = "$bank_views/atc_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
