@@ -428,7 +428,8 @@ Invalidations
 
 A region or 2 MB entry loses the mask bits of the 64 KB pages in the range, and
 is freed when its mask becomes empty, so a range can split a region or a 2 MB
-page. A 1 GB entry is removed as soon as any page of it lies in the range.
+page. The pages that remain keep the entry's physical address and
+permissions. A 1 GB entry is removed as soon as any page of it lies in the range.
 
 ``inv_done`` pulses once for each accepted invalidation, in acceptance order.
 The pulse for invalidation I comes when every bank that I targets has applied

@@ -1621,6 +1621,19 @@ module atc_tb;
     bit [35:0] group_pa [8][20];
     bit [56:0] kept_va [8][4];
     bit [35:0] kept_pa [8][4];
+    int dense_group;
+    bit [56:0] dense_region_va [8][16];
+    bit [56:0] dense_page_va [8][16];
+    bit [35:0] dense_region_pa [8][16];
+    bit [35:0] dense_page_pa [8][16];
+    int wrap_set;
+    int wrap_chunk [6] = '{0, 17, 18, 19, 20, 31};
+    bit [56:0] wrap_page_va [6];
+    bit [35:0] wrap_page_pa [6];
+    bit [56:0] wrap_region_va [4];
+    bit [35:0] wrap_region_pa [4];
+    bit [56:0] half_va;
+    bit [35:0] half_pa [2];
     start_block();
     make_universe();
     ctx = test_ctx();
@@ -1656,8 +1669,9 @@ module atc_tb;
     expect_hit(ctx, giga_va[0], giga_pa(giga_phys[0], giga_va[0]), 4'ha);
     wait_quiet();
 
-    // phase 2: ranges that split regions and 2 MB pages, cross a 2 MB boundary and the top of the space
+    // phase 2: ranges that split regions in either way and 2 MB pages, cross a 2 MB boundary and the top of the space
     invalidate(range_inv(ctx, page_va(va[0], 4), 4));
+    invalidate(range_inv(ctx2, page_va(va[0], 1), 1));
     invalidate(range_inv(ctx, page_va(va[1], 10), 5));
     invalidate(range_inv(ctx, page_va(va[2], 28), 8));
     invalidate(range_inv(ctx, page_va(va[3], 2), 3));
@@ -1672,6 +1686,8 @@ module atc_tb;
         expect_hit(ctx, page_va(va[0], k), region_pa(pa[0], page_va(va[0], k)), 4'h1);
       end
     end
+    expect_hit(ctx2, page_va(va[0], 0), region_pa(pa[1], page_va(va[0], 0)), 4'h2);
+    expect_miss(ctx2, page_va(va[0], 1));
     expect_hit(ctx2, page_va(va[0], 3), region_pa(pa[1], page_va(va[0], 3)), 4'h2);
     expect_hit(ctx, page_va(va[1], 9), page2m_pa(pa[1], page_va(va[1], 9)), 4'h3);
     expect_miss(ctx, page_va(va[1], 10));
@@ -1801,6 +1817,121 @@ module atc_tb;
       wait_quiet();
     end
     invalidate(scope_inv(ctx2, 2'd1));
+    wait_quiet();
+
+    // phase 6: every set of one region group and of one 2 MB group in each bank, so that a range walk steps through
+    // all sixteen sets of a group
+    for (int b = 0; b < 8; b++) begin
+      dense_group = random_below(16);
+      for (int s = 0; s < 16; s++) begin
+        dense_region_va[b][s] = aim_set({window, 37'(rand64()) & 37'h0f_fff0_0000}, ctx, b, 16 * (dense_group % 4) + s,
+                                        dense_group / 4);
+        dense_region_va[b][s] = page_va(dense_region_va[b][s], random_below(16));
+        dense_region_pa[b][s] = 36'(rand64());
+        fill(2'd0, ctx, dense_region_va[b][s], dense_region_pa[b][s], 4'h3);
+      end
+      dense_group = random_below(4);
+      for (int s = 0; s < 16; s++) begin
+        dense_page_va[b][s] = aim_set({window, 37'(rand64()) & 37'h0f_fff0_0000}, ctx, b, 16 * dense_group + s, 0);
+        dense_page_pa[b][s] = 36'(rand64());
+        fill(2'd1, ctx, dense_page_va[b][s], dense_page_pa[b][s], 4'h5);
+      end
+    end
+    fence();
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 16; s++) begin
+        expect_hit(ctx, dense_region_va[b][s],
+                   region_pa(dense_region_pa[b][s] - 36'(dense_region_va[b][s][19:16]), dense_region_va[b][s]), 4'h3);
+        expect_hit(ctx, dense_page_va[b][s], page2m_pa(dense_page_pa[b][s], dense_page_va[b][s]), 4'h5);
+      end
+    end
+    wait_quiet();
+    invalidate(range_inv(ctx, {window, 37'h0}, 2097151));
+    wait_quiet();
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 16; s++) begin
+        expect_miss(ctx, dense_region_va[b][s]);
+        expect_miss(ctx, dense_page_va[b][s]);
+      end
+    end
+    wait_quiet();
+
+    // phase 7: a range from chunk 20 of the top 2 MB page of the space to chunk 17 of the bottom one. The 2 MB pages
+    // at both ends (of ctx) and the regions at both ends (of ctx2) sit in way 1 of their sets, behind an entry from
+    // the middle of the space. Two more middle entries share a set of their own.
+    wrap_page_va[1] = {36'hf_ffff_ffff, 21'h0};
+    wrap_page_va[3] = '0;
+    wrap_set = int'(hash_set2m(ctx, wrap_page_va[1])) ^ (1 + random_below(63));
+    wrap_page_va[0] = aim_set(57'(rand64()) & ~57'h1f_ffff, ctx, int'(hash_bank(ctx, wrap_page_va[1])),
+                              int'(hash_set2m(ctx, wrap_page_va[1])), 0);
+    wrap_page_va[2] = aim_set(57'(rand64()) & ~57'h1f_ffff, ctx, int'(hash_bank(ctx, wrap_page_va[3])),
+                              int'(hash_set2m(ctx, wrap_page_va[3])), 0);
+    wrap_page_va[4] = aim_set(57'(rand64()) & ~57'h1f_ffff, ctx, int'(hash_bank(ctx, wrap_page_va[1])), wrap_set, 0);
+    wrap_page_va[5] = aim_set(57'(rand64()) & ~57'h1f_ffff, ctx, int'(hash_bank(ctx, wrap_page_va[1])), wrap_set, 0);
+    wrap_region_va[1] = {37'h1f_ffff_ffff, 20'h0_0000};
+    wrap_region_va[3] = {37'h0_0000_0001, 20'h0_0000};
+    for (int e = 0; e < 4; e += 2) begin
+      wrap_region_va[e] = aim_set(57'(rand64()) & ~57'h1f_ffff, ctx2, int'(hash_bank(ctx2, wrap_region_va[e + 1])),
+                                  int'(hash_set2m(ctx2, wrap_region_va[e + 1])),
+                                  region_index(ctx2, wrap_region_va[e + 1]));
+    end
+    for (int e = 0; e < 6; e++) begin
+      wrap_page_pa[e] = 36'(rand64());
+      fill(2'd1, ctx, wrap_page_va[e], wrap_page_pa[e], 4'h4);
+    end
+    for (int e = 0; e < 4; e++) begin
+      wrap_region_pa[e] = 36'(rand64());
+      fill_region(ctx2, wrap_region_va[e], wrap_region_pa[e], 4'h2, 0, 4);
+    end
+    fence();
+    invalidate(range_inv(ctx, {36'hf_ffff_ffff, 5'd20, 16'h0000}, 30));
+    invalidate(range_inv(ctx2, {36'hf_ffff_ffff, 5'd20, 16'h0000}, 30));
+    wait_quiet();
+    for (int e = 0; e < 6; e++) begin
+      foreach (wrap_chunk[i]) begin
+        if ((e == 1 && wrap_chunk[i] >= 20) || (e == 3 && wrap_chunk[i] <= 17)) begin
+          expect_miss(ctx, page_va(wrap_page_va[e], wrap_chunk[i]));
+        end else begin
+          expect_hit(ctx, page_va(wrap_page_va[e], wrap_chunk[i]),
+                     page2m_pa(wrap_page_pa[e], page_va(wrap_page_va[e], wrap_chunk[i])), 4'h4);
+        end
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      for (int k = 0; k < 5; k++) begin
+        if ((e == 1 && k >= 4) || (e == 3 && k <= 1)) begin
+          expect_miss(ctx2, page_va(wrap_region_va[e], k));
+        end else begin
+          expect_hit(ctx2, page_va(wrap_region_va[e], k), region_pa(wrap_region_pa[e], page_va(wrap_region_va[e], k)),
+                     4'h2);
+        end
+      end
+    end
+    wait_quiet();
+    invalidate(scope_inv(ctx, 2'd2));
+    wait_quiet();
+
+    // phase 8: ranges inside one 2 MB page from the last page of its lower region into the upper region, each
+    // behind a burst of 0 to 15 lookups into the same bank, so that the bank starts the range at varied cycles
+    for (int burst = 0; burst < 16; burst++) begin
+      half_va = aim_set(57'(rand64()) & ~57'h1f_ffff, ctx, burst % 8, random_below(64), 0);
+      half_pa[0] = 36'(rand64());
+      half_pa[1] = 36'(rand64());
+      fill_region(ctx, half_va, half_pa[0], 4'h9, 14, 15);
+      fill_region(ctx, page_va(half_va, 16), half_pa[1], 4'h9, 0, 1);
+      fence();
+      for (int i = 0; i < burst; i++) begin
+        look_queue[0].push_back(aimed_lookup(burst % 8));
+      end
+      invalidate(range_inv(ctx, page_va(half_va, 15), 2));
+      wait_quiet();
+      expect_hit(ctx, page_va(half_va, 14), region_pa(half_pa[0], page_va(half_va, 14)), 4'h9);
+      expect_miss(ctx, page_va(half_va, 15));
+      expect_miss(ctx, page_va(half_va, 16));
+      expect_hit(ctx, page_va(half_va, 17), region_pa(half_pa[1], page_va(half_va, 17)), 4'h9);
+      wait_quiet();
+    end
+    invalidate(scope_inv(ctx, 2'd1));
     wait_quiet();
 
     // invalidations back to back, with lookups and fills racing
