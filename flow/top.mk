@@ -1,4 +1,4 @@
-# Top flow: synthesis with the partition as a hardened block, floorplan, placement
+# Top flow: synthesis with the partition as a hardened block, layout to GDS, and the views for integration
 TOP ?= build/top
 TOP_SDC := flow/sdc/lyndhurst_atc.sdc
 TOP_BANK_LEF ?= $(BANK)/views/atc_bank.lef
@@ -13,7 +13,7 @@ TOP_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_LAYOUT_ENV := TOP_BUILD=$(TOP) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_VIEWS=$(TOP_BANK_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-sources top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-gds top-views top-sources top-early
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -32,7 +32,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 
 # Floorplan, grid, pins and the cells beside the partitions' pins
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v FORCE
-	@$(STAMP) $@ $< flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/top/boundary.tcl \
+	@$(STAMP) $@ $< flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/top/boundary.tcl flow/top/scan_swap.tcl \
 	  flow/scripts/top_floorplan.py flow/scripts/top_pins.py $(TOP_SHARED)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -45,7 +45,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 # Placement
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/top/place.tcl flow/top/report.tcl $(TOP_SHARED)
+	@$(STAMP) $@ $< flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_SHARED)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP)/place.log)
@@ -59,3 +59,63 @@ top-sources: $(TOP)/place.odb
 # Constraints and taps of the placed top against its limits
 top-early: $(TOP)/place.odb
 	$(SIGNOFF) run signoff/lyndhurst_atc.toml --early $(TOP)/place.def
+
+# Clock trees
+top-cts: $(TOP)/cts.odb
+
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/report.tcl $(TOP_SHARED)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/cts.tcl,$(TOP)/cts.log)
+	python3 flow/scripts/check_log.py $(TOP)/cts.log
+
+# Routing
+top-route: $(TOP)/route.odb
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/top/route.tcl flow/top/report.tcl $(TOP_SHARED)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/route.tcl,$(TOP)/route.log)
+	python3 flow/scripts/check_log.py $(TOP)/route.log
+
+# Final database: repair on extracted wires, fill
+top-final: $(TOP)/final.odb
+
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $< flow/top/final.tcl flow/top/report.tcl $(TOP_SHARED)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/final.tcl,$(TOP)/final.log)
+	python3 flow/scripts/check_log.py $(TOP)/final.log
+
+# GDS: the top's wires and the kit's cells, then the partition's own GDS in its eight places
+TOP_BANK_GDS ?= $(BANK)/final.gds
+TOP_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_BANK_LEF)
+
+top-gds: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP_BANK_GDS) flow/scripts/stream.py flow/scripts/merge_gds.py
+	python3 flow/scripts/stream.py $(TOP)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) \
+	  --cells $(BANK_CELL_GDS) --output $(TOP)/final_top_only.gds
+	python3 flow/scripts/merge_gds.py $(TOP)/final_top_only.gds --block $(TOP_BANK_GDS) --output $@
+
+# Views for chip integration: abstract, netlist, constraints, and a timing model and parasitics for
+# each corner, each corner in a session of its own
+top-views: $(TOP)/views/lyndhurst_atc.lef
+
+top_views = TOP_VIEWS=$(TOP)/views TOP_VIEW_CORNER=$(1) $(TOP_LAYOUT_ENV)
+
+$(TOP)/views/lyndhurst_atc.lef: $(TOP)/final.odb flow/top/views.tcl $(TOP_SHARED)
+	rm -rf $(TOP)/views && mkdir -p $(TOP)/views
+	TOP_VIEW_ABSTRACT=1 $(call top_views,slow) $(call layout,flow/top/views.tcl,$(TOP)/views/slow.log)
+	$(call top_views,typical) $(call layout,flow/top/views.tcl,$(TOP)/views/typical.log)
+	$(call top_views,fast) $(call layout,flow/top/views.tcl,$(TOP)/views/fast.log)
+	python3 flow/scripts/check_log.py $(TOP)/views/*.log
+	cp $(TOP)/final.v $(TOP)/views/lyndhurst_atc.v
+	cp $(TOP_SDC) upf/lyndhurst_atc.upf $(TOP)/views/
+
+# The top from synthesis to GDS and views
+top: top-gds top-views

@@ -31,33 +31,40 @@ if {$mode eq "scan_shift"} {
   set_case_analysis 1 [get_ports {test_mode scan_en}]
   # The tester holds both resets inactive while it shifts
   set_case_analysis 1 [get_ports {rst_n presetn}]
+} elseif {![info exists ::env(FLOW_TEST_FREE)]} {
+  # Mission modes run with test mode and scan enable low
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
-  # Mission modes run with test mode low
-  set_case_analysis 0 [get_ports test_mode]
-  # The flow leaves scan enable free, so that shift paths get hold repair along with the functional ones.
-  if {![info exists ::env(FLOW_TEST_FREE)]} {
-    # Mission modes run with scan enable low
-    set_case_analysis 0 [get_ports scan_en]
-  }
+  # The flow leaves both test controls free, so that shift paths get hold repair along with the
+  # functional ones and the controls' own nets get buffer trees. They settle long before the shift
+  # clock's edges, and scan shift times them at that period, so the flow keeps only their hold checks;
+  # timed at the core period their trees would pull the repairs off the real paths.
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 
 # Banks off
-# The power controller's clocks_on register drives every bank clock gate and its clamp_reg register
-# every clamp. A flop of the kit may hold the value inverted (QN), so the constant follows the pin.
+# The power controller's clocks_on register drives every bank clock gate, and its clamp_reg registers,
+# one for each bank, drive the clamps. A flop of the kit may hold the value inverted (QN), so the
+# constant follows the pin.
 if {$mode eq "banks_off"} {
-  foreach pattern {u_pwr_ctrl*clocks_on* u_pwr_ctrl*clamp_reg*} {
-    set register [get_cells $pattern]
-    if {[llength $register] != 1} {
-      error "lyndhurst_atc.sdc: expected one register for $pattern, found [llength $register]"
+  set bank_count [llength [get_cells -filter "ref_name == atc_bank" *]]
+  foreach {pattern count} [list u_pwr_ctrl*clocks_on* 1 u_pwr_ctrl*clamp_reg* $bank_count] {
+    set registers [get_cells $pattern]
+    if {[llength $registers] != $count} {
+      error "lyndhurst_atc.sdc: expected $count registers for $pattern, found [llength $registers]"
     }
-    set output [get_pins -of_objects $register -filter "direction == output"]
-    # Banks off: the bank clocks are stopped and every clamp is closed while VDD_SW is off
-    set_case_analysis [expr {[get_property $output lib_pin_name] eq "QN" ? 1 : 0}] $output
+    foreach output [get_pins -of_objects $registers -filter "direction == output"] {
+      # Banks off: the bank clocks are stopped and every clamp is closed while VDD_SW is off
+      set_case_analysis [expr {[get_property $output lib_pin_name] eq "QN" ? 1 : 0}] $output
+    }
   }
 }
 
 # Board drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views leave the driving cells out, since they would count into every arc of the model.
+if {![info exists ::env(FLOW_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
@@ -94,11 +101,23 @@ set_output_delay {*}$core -max $agent_port $agent_outputs
 set_output_delay {*}$core -min 0 $agent_outputs
 
 # Test ports
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+# The last chain holds the APB clock's registers and shifts on pclk; every other chain shifts on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat test_mode scan_en $core_scan_in]]
 set_input_delay {*}$core -max $test_port $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $test_port [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max $test_port [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set apb_test_port 4000
+set_input_delay {*}$apb -max $apb_test_port [get_ports {scan_in[35]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb -max $apb_test_port [get_ports {scan_out[35]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # APB port on pclk
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -1,4 +1,4 @@
-# Top floorplan: die, partitions, rows and taps, grid, pins, boundary cells
+# Top floorplan: die, partitions, rows and taps, grid, pins, boundary cells, scan flops
 set build $::env(TOP_BUILD)
 source flow/top/read_views.tcl
 read_verilog $build/synth/synth.v
@@ -36,6 +36,9 @@ source flow/top/pins.tcl
 
 # Clamps and bank clock gates
 source flow/top/boundary.tcl
+
+# Scan flops
+source flow/top/scan_swap.tcl
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -1,4 +1,5 @@
-# Top placement: port buffers, global placement around the fixed boundary cells, repair, legalization
+# Top placement: scan chains, port buffers, global placement around the fixed boundary cells, repair,
+# legalization
 set build $::env(TOP_BUILD)
 source flow/top/read_views.tcl
 read_db $build/floorplan.odb
@@ -6,9 +7,17 @@ set ::env(FLOW_TEST_FREE) 1
 read_sdc flow/sdc/lyndhurst_atc.sdc
 source flow/common/rc.tcl
 set_dont_use $kit_dont_use
+# Every port keeps its own buffer, which sign-off asks for, through every repair
+set_opt_config -keep_port_buffers 1
 set_routing_layers -signal M2-M7 -clock M5-M7
 
+# First placement, which only orders the chains
+source $build/floorplan_numbers.tcl
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+source flow/top/scan_stitch.tcl
+
 # Port buffers
+# The scan outputs are buffered once the chains end on them.
 buffer_ports -inputs -outputs
 
 # Placement

@@ -1,0 +1,108 @@
+# Top clock trees: the core clock's trunk, both trees, and repair at the slow and fast corners
+set build $::env(TOP_BUILD)
+set ::env(FLOW_CORNERS) {slow fast}
+source flow/top/read_views.tcl
+read_db $build/place.odb
+source $build/floorplan_numbers.tcl
+set ::env(FLOW_TEST_FREE) 1
+read_sdc flow/sdc/lyndhurst_atc.sdc
+source flow/common/rc.tcl
+set_dont_use $kit_dont_use
+# Every port keeps its own buffer, which sign-off asks for, through every repair
+set_opt_config -keep_port_buffers 1
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Core clock trunk
+# clk enters at the north-east corner. The trunk runs down the east margin, which holds no rows, to
+# the spine, and west along the spine's middle to its centre, with a buffer every 60 um. From there
+# the tree reaches the top's registers, and two branches along the spine reach the bank clock gates
+# beside the partitions' clock pins. The trunk's wires are twice as wide and twice as far apart as
+# the layers' own, on M7 down the margin and on M6 along the spine, since M7 runs north to south only.
+set east [expr {$die_width - 3.0}]
+set spine_middle [expr {([lindex $spine 1] + [lindex $spine 3]) / 2}]
+set trunk_places [list $east [expr {$die_height - 2.5}] $east [expr {[lindex $spine 3] - 2.0}]]
+set spine_steps 4
+for {set step 1} {$step <= $spine_steps} {incr step} {
+  lappend trunk_places [expr {$east - $step * ($east - $die_width / 2) / $spine_steps}] $spine_middle
+}
+set trunk_net clk
+set trunk_buffers {}
+foreach {x y} $trunk_places {
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $trunk_net -location [list $x $y] \
+    -buffer_name clock_trunk -net_name clock_trunk]
+  lappend trunk_buffers [$buffer getName]
+  set trunk_net [[[$buffer findITerm Y] getNet] getName]
+}
+
+# Bank clock branches
+# Each half of the spine gets a branch buffer at its inner bank column, which feeds one tap for the
+# inner column's two clock gates and one for the outer column's, 119 um further out. Both taps then
+# sit two stages behind the trunk, so the eight partition clocks arrive together, and the tree
+# builder balances the top's registers against them with the partitions' internal latency from
+# their timing views (max_clock_tree_path).
+set gates {}
+foreach bank [get_cells -filter "ref_name == atc_bank" *] {
+  set pin [get_pins -of_objects $bank -filter "lib_pin_name == clk"]
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x
+  dict lappend gates $x [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+}
+set columns [lsort -integer [dict keys $gates]]
+set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set ndr_nets [lmap name [lrange $trunk_buffers 1 end] {
+  [[[ord::get_db_block] findInst $name] findITerm A] getNet
+}]
+foreach {outer inner} [list [lindex $columns 0] [lindex $columns 1] [lindex $columns 3] [lindex $columns 2]] {
+  set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [concat [dict get $gates $inner] [dict get $gates $outer]] \
+    -location [list [expr {$inner / $microns}] $spine_middle] -buffer_name clock_bank_branch -net_name clock_bank_branch]
+  lappend trunk_buffers [$branch getName]
+  lappend ndr_nets [[$branch findITerm Y] getNet]
+  foreach column [list $inner $outer] {
+    set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [dict get $gates $column] \
+      -location [list [expr {$column / $microns}] [expr {$spine_middle + 1.0}]] -buffer_name clock_bank_tap -net_name clock_bank_tap]
+    lappend trunk_buffers [$tap getName]
+  }
+}
+
+set_dont_touch [get_cells $trunk_buffers]
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $ndr_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
+
+# Trees
+# SLVT buffers keep the insertion short, and the skew bound stops the builder from spending skew on
+# timing, which the flat timing across both levels would not see.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -max_skew 40 -no_gate_clones
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the tree's mean arrival once it exists, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc flow/sdc/lyndhurst_atc.sdc
+estimate_parasitics -placement
+
+# Repair
+# The hold margin covers what the top loses between these estimates and extracted wires.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/cts.odb
+write_def $build/cts.def
+
+set stage cts
+source flow/top/report.tcl
+report_clock_latency -include_internal_latency > $build/cts.clock.rpt
+report_clock_skew >> $build/cts.clock.rpt
+set clock_report [open $build/cts.clock.rpt a]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == atc_bank"] -filter "lib_pin_name == clk"] {
+  puts $clock_report [format "%s arrival %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $clock_report

@@ -1,0 +1,51 @@
+# Top routing: global route, repair, antennas and detailed route on M2 to M7
+set build $::env(TOP_BUILD)
+set ::env(FLOW_CORNERS) {slow fast}
+source flow/top/read_views.tcl
+read_db $build/cts.odb
+set ::env(FLOW_TEST_FREE) 1
+set ::clock_tree_built 1
+read_sdc flow/sdc/lyndhurst_atc.sdc
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+set_dont_use $kit_dont_use
+# Every port keeps its own buffer, which sign-off asks for, through every repair
+set_opt_config -keep_port_buffers 1
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Global route
+# The spine's east-west wiring is the crowded part, on M2, M4 and M6, and M2 keeps some room for the
+# cells' own pin access.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-M7 0.2
+global_route -congestion_report_file $build/route.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+# Setup reads worse on global routes than on the extracted wires to come, and a full resize here
+# speeds up the short paths too, which then cost thousands of hold buffers. Setup repair therefore
+# takes a few cells at a time, and the final stage closes the rest on extracted wires.
+repair_timing -setup -few_cells
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/route.congestion.rpt -allow_congestion
+
+# Antennas
+# The kit's LEF states no antenna rules, so this finds nothing today; it stays for a kit that does.
+repair_antennas
+check_antennas
+
+estimate_parasitics -global_routing
+set stage global_route
+source flow/top/report.tcl
+write_db $build/global_route.odb
+
+# Detailed route
+detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 0
+
+write_db $build/route.odb
+write_def $build/route.def
+
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+set stage route
+source flow/top/report.tcl
