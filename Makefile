@@ -16,6 +16,7 @@ include flow/bank.mk
 -include $(wildcard tests/*/*.mk)
 -include model/model.mk
 include flow/ci.mk
+include flow/signoff.mk
 
 .PHONY: ci
 # Every check runs, and the last line counts them

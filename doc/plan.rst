@@ -277,3 +277,113 @@ operation FIFO), ``atc_bank_lookup``, ``atc_bank_maint``, ``atc_bank_merge``
 an entry inside a range), ``atc_walk_bitmap``, ``atc_sram_256x128`` and
 ``atc_sram_64x256``. The top also uses ``atc_inv_tracker`` (invalidations
 waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - as placed and routed
+   * - partition
+     - 20,000 cells, 3 macros
+     - 14,905 cells
+     - 20,563 cells, 3,280 um2 of cells
+   * - top
+     - 34,000 cells
+     - 34,239 cells
+     - see the README
+   * - block
+     - about 200,000 cells, 24 macros
+     - 153,500 cells
+     - 
+
+The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
+of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
+entries with their four search ports about 7,300 cells and the eight result
+buffers about 5,600. The planned size is therefore 34,000 cells. The queue
+depth of 8 brings the routed partition nearest its estimate of 20,000 cells
+(runs r01 and r02). Scan, the clock tree and hold repair add about a third to a
+partition's synthesized count, and 3,181 of its routed cells are hold buffers
+on the partition's input paths.
+
+Floorplan
+---------
+
+The partition is 111.02 x 99.36 um. Its two 256x128 macros (16.72 x 84 um)
+stand at the west and east edges and the 64x256 (33.25 x 46.8 um) against the
+outer edge in the middle. Every macro pin lies on its LEF's west edge, so the
+west 256x128 is mirrored (MY) to face inward and the east one stays R0. The
+64x256 stays R0 as well, because turning it would set its M4 pins and rails at
+right angles to M4. The partition's pins sit on M5 along its spine edge, the
+four lookup ports west of the clock pin at the centre, then the results,
+operations, control and test. With 2,827 um2 of standard cells after the scan
+swap and the core less macros and their 2.16 um halos, the starting
+utilization is 51.8% against the target of 52%.
+
+The die is 487.3 x 250 um, so that five rows of bumps on the 50 um grid fall at
+y = 25, 75, 125, 175 and 225 um. Four partitions sit above the spine and four
+below it, the south row mirrored (MX) so that every partition faces the spine,
+with 8 um channels. The north and south strips are 4.32 um high, since they
+hold only the port registers, their hash and their buffers. The rest of the
+height goes to the spine (42.7 um), whose east-west wiring binds first: with
+8.1 um strips and a 35 um spine, global routing overflowed by 1,059 tracks.
+The clamps and bank clock gates are placed beside each partition's pins.
+
+Power
+-----
+
+The IR limit is 3% per rail at 1.25 times the peak power, so 2.4% at the peak
+workload, which sign-off measures. The top takes 2.0% (14 mV at 0.7 V) from the
+bumps to the partition pins and the partition 0.4% (2.8 mV) from its pins to
+its cells.
+
+A partition draws about 23 mW at peak (13 mW of macros and about 10 mW of logic)
+on 11,000 um2, about 2 W/mm2, so each ``VDD_SW`` bump of the checkerboard, which
+serves about 5,000 um2, carries about 15 mA. M8 and M9 carry no signals, so each
+takes a pair of 2 um straps every 9 um, the closest that the wide-metal spacing
+allows and the widest M8 strap. That is 22% of each layer for each rail, about
+1.8 ohm a square each way at 0.4 ohm a square, and the spread from a 16 um pad
+over the 40 um radius that a bump serves drops about 5 mV. M8 is laid in bands,
+``VDD_SW`` over the partition rows and ``VDD_AON`` over the spine and strips, and
+an M7 strap in each channel joins the two rows of ``VDD_SW`` across the spine.
+Sign-off feeds each rail at points over each bump's pad.
+
+Inside the partition, M5 straps of 0.12 um every 2.7 um and M6 straps of
+0.288 um every 5.4 um end in the M6 supply pins. The worst point is under the
+64x256 macro, which takes about 11 mA through its M4 rails and the M5 to M6 vias,
+and sign-off measured 0.257% there.
+
+Clock
+-----
+
+``clk`` enters at the north-east corner. A trunk runs down the east strip to the
+spine and then along the spine on M7 with double width and spacing, to the eight
+partition clock gates and the top's registers. The insertion limit is 595 ps
+and the skew limit 100 ps over every register of both levels. At the slow corner
+the plan gives 380 ps from the port to each partition clock pin and 190 ps
+inside the partition, and keeps 25 ps in reserve. The partition's tree measured
+165 to 180 ps with 14 ps of skew.
+
+Boundary timing
+---------------
+
+A partition's inputs and outputs are registered on its side. The partition is
+closed with 550 ps of input delay and 650 ps of output delay, and flat timing of
+both levels together is the final judge. The partition keeps at least 10 ps of
+hold margin at its input ports, because flat timing reads a few picoseconds
+less than the partition alone.
+
+Test
+----
+
+Each partition has four scan chains and the top four of its own, one set per
+clock. The 32 partition chains pass a stage register at the top's west edge on
+the way in and on the way out, so that the test ports meet their budget of 40%
+of the period in functional mode. Chains are stitched by location after the
+first global placement, and none ends on a synchroniser's first stage. The
+``pwr_off_req`` register and the asynchronously cleared ready registers stay out
+of the chains.

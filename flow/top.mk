@@ -119,3 +119,8 @@ $(TOP)/views/lyndhurst_atc.lef: $(TOP)/final.odb flow/top/views.tcl $(TOP_SHARED
 
 # The top from synthesis to GDS and views
 top: top-gds top-views
+
+# The README's layout picture, committed; drawn from the merged GDS
+.PHONY: picture
+picture: $(TOP)/final.gds
+	$(PYTHON_EXE) flow/scripts/picture.py $(TOP)/final.gds runs/layout.png --width 1000 --depth 3

@@ -1,0 +1,132 @@
+# Flat timing of the top with its eight partitions, one mode and corner a session
+source flow/common/libs.tcl
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+file mkdir $out
+
+# Kit views
+# The clock gates' CLK to GCLK arcs carry a condition on ENA and SE. With either held at 1 by case
+# analysis (SE is test_mode in scan shift), the timer then passes no rising edge, and the registers
+# behind the gate are timed from the falling one. A copy of each sequential library without that
+# condition serves this session.
+foreach lib [kit_libs $corner] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    set copy $out/[file tail $lib]
+    set target [open $copy w]
+    puts -nonewline $target [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+    close $target
+    set lib $copy
+  }
+  read_liberty $lib
+}
+
+# Both levels' netlists, linked at the top
+read_verilog $::env(FLAT_BANK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design lyndhurst_atc
+set banks [get_cells -filter "ref_name == atc_bank" *]
+if {[llength $banks] != 8} {
+  error "flat_timing: expected eight atc_bank instances, found [llength $banks]"
+}
+
+# Parasitics of the top, and of each partition copy under its instance
+# They go in ahead of the constraints, since the port budgets take their reference register from the
+# extracted clock tree.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach bank $banks {
+  read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+
+# Constraints
+set SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc flow/sdc/lyndhurst_atc.sdc
+set_propagated_clock [all_clocks]
+lassign $::env(FLAT_UNCERTAINTY) hold_uncertainty setup_uncertainty
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# The memories have a typical view only, so they take twice the cells' derate, as in the partition's own timing.
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# Slack
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins} -digits 2 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins} -digits 2 > $out/hold.rpt
+report_tns -digits 2 > $out/tns.rpt
+
+# Registers that the clock reaches
+# A register behind a gate whose condition the copy above left in would see the falling edge alone.
+# In func and scan shift every register must see a rising edge. In banks_off the case analysis stops
+# the partitions' clocks, and those of the top's registers whose gate enables it holds low.
+proc edge_seen {pin transition} {
+  set arrival [get_property $pin arrival_max_$transition]
+  expr {[string is double -strict $arrival] && $arrival > -1e6 && $arrival < 1e6}
+}
+set registers [all_registers -edge_triggered -clock_pins]
+set falling_only 0
+set stopped 0
+foreach pin $registers {
+  if {![edge_seen $pin rise]} {
+    if {[edge_seen $pin fall]} {
+      incr falling_only
+    } else {
+      incr stopped
+    }
+  }
+}
+set faults {}
+if {$falling_only} {
+  lappend faults "$falling_only of [llength $registers] registers see the falling clock edge alone"
+}
+if {$stopped && $mode ne "banks_off"} {
+  lappend faults "$stopped of [llength $registers] registers see no clock"
+}
+if {$setup < 0} {
+  lappend faults "setup misses on $setup_misses endpoints, worst [format %.2f $setup] ps"
+}
+if {$hold < 0} {
+  lappend faults "hold misses on $hold_misses endpoints, worst [format %.2f $hold] ps"
+}
+
+# Summary
+set summary [open $out/summary.txt w]
+puts $summary "mode $mode corner $corner"
+puts $summary "setup_slack_ps [format %.2f $setup] endpoints_missed $setup_misses"
+puts $summary "hold_slack_ps [format %.2f $hold] endpoints_missed $hold_misses"
+puts $summary "registers [llength $registers] stopped $stopped falling_only $falling_only"
+foreach fault $faults {
+  puts $summary "FAIL $fault"
+}
+close $summary
+puts "flat timing $mode $corner: setup [format %.2f $setup] ps ($setup_misses missed), hold [format %.2f $hold] ps ($hold_misses missed)"
+
+# Clock latency at every register and memory clock pin, judged by clock_tree.py
+if {$mode eq "func"} {
+  set sinks [all_registers -edge_triggered -clock [get_clocks clk] -clock_pins]
+  set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+  set sinks [concat $sinks [get_pins -of_objects $macros -filter "is_clock"]]
+  set latency [open $out/clock_latency.txt w]
+  foreach pin $sinks {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    puts $latency "[get_full_name $pin] $cell [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+  }
+  close $latency
+}
+
+foreach fault $faults {
+  puts "FAIL $fault"
+}
+if {[llength $faults]} {
+  exit 1
+}
