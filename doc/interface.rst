@@ -327,6 +327,11 @@ bank takes at most one lookup a cycle and no fill or invalidation is being
 applied in it. The pipeline takes 8 cycles by the count above (the response
 register loads 7 edges after the transfer).
 
+While the banks are off, the top answers the lookups of each port at one a cycle
+and takes the lookups that a port holds in turn. A lookup transferred while
+STATUS.STATE is OFF therefore returns within 20 cycles: 5 cycles through the top,
+and at most 15 other lookups of its port ahead of it.
+
 Throughput
 ^^^^^^^^^^
 

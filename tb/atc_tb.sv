@@ -29,6 +29,7 @@ module atc_tb;
   localparam int LOOK_AIMED = 2;
   localparam int LOOK_STREAM = 3;
   localparam int LOOK_MISSES = 4;
+  localparam int LOOK_GIGA = 5;
   localparam int FILL_IDLE = 0;
   localparam int FILL_RANDOM = 1;
   localparam int FILL_AIMED = 2;
@@ -37,6 +38,10 @@ module atc_tb;
   localparam int MISS_RANDOM = 2;
 
   localparam bit [15:0] FENCE_CTX = 16'hfe5c;
+
+  // The top answers a port's lookups one a cycle while the banks are off, and a lookup waits for at most the
+  // other 15 of its port
+  localparam int OWN_LATENCY_LIMIT = 20;
 
   // Clocks and resets
   real period_ns = 0.941;
@@ -484,6 +489,16 @@ module atc_tb;
     return op;
   endfunction
 
+  lookup_item_t giga_pool [$];
+
+  // A page of a filled 1 GB entry, in the given bank
+  function automatic lookup_item_t giga_lookup(int bank);
+    lookup_item_t item;
+    item = giga_pool[random_below(giga_pool.size())];
+    item.va = aim_bank({item.va[56:30], 30'(rand32())}, item.ctx, bank);
+    return item;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Generators, one call a cycle
 
@@ -498,6 +513,7 @@ module atc_tb;
               look_queue[p].push_back(aimed_lookup(stream_bank));
             end
           end
+          LOOK_GIGA: look_queue[p].push_back(giga_lookup(aimed_bank[p]));
           LOOK_MISSES: begin
             bit [15:0] ctx;
             ctx = test_ctx();
@@ -1987,6 +2003,8 @@ module atc_tb;
   task automatic run_power();
     bit [15:0] dropped_ctx [8];
     bit [56:0] dropped_va [8];
+    bit [15:0] giga_ctx;
+    bit [56:0] giga_va;
     start_block();
     make_universe();
     strict_order = 0;
@@ -2035,6 +2053,42 @@ module atc_tb;
     wait_banks_on();
     bank_fills_paused = 0;
     wait_cycles(800);
+
+    // Streams of 1 GB hits through a power-down: the banks' last answers hold the response ports back, so each
+    // port enters OFF with a backlog that its stream keeps up. Misses held by a stalled miss port then move each
+    // port's busy places up one at a time, while every held lookup must still get its turn.
+    stop_traffic();
+    wait_quiet();
+    for (int i = 0; i < 4; i++) begin
+      giga_ctx = test_ctx();
+      giga_va = {27'(rand32()), 30'h0};
+      fill(2'd2, giga_ctx, giga_va, 36'(rand64()), 4'(rand32()));
+      giga_pool.push_back(plain_lookup(giga_ctx, giga_va));
+      aimed_bank[i] = i;
+    end
+    fence();
+    miss_mode = MISS_READY;
+    look_mode = LOOK_GIGA;
+    look_percent = 100;
+    wait_cycles(100);
+    power_down();
+    miss_mode = MISS_STALL;
+    scoreboard.max_latency = 0;
+    scoreboard.latency_limit = OWN_LATENCY_LIMIT;
+    for (int held = 0; held < 10; held++) begin
+      wait_cycles(120);
+      for (int p = 0; p < 4; p++) begin
+        look_queue[p].push_back(plain_lookup(test_ctx(), 57'(rand64())));
+      end
+    end
+    stop_traffic();
+    wait_cycles(2 * OWN_LATENCY_LIMIT);
+    $display("FIGURE own_answer_latency_cycles %0d", scoreboard.max_latency);
+    scoreboard.latency_limit = 0;
+    miss_mode = MISS_READY;
+    wait_quiet();
+    power_up();
+    wait_cycles(300);
   endtask
 
   // pwr_good falls in mid-traffic
