@@ -6,7 +6,7 @@ TOP_BANK_VIEWS ?= $(BANK)/views
 # The partition's own modules stay out: the top sees atc_bank through its views.
 BANK_ONLY_RTL := $(wildcard rtl/atc_bank*.sv rtl/atc_sram_*.sv rtl/atc_walk_bitmap.sv)
 TOP_RTL ?= rtl/atc_pkg.sv $(filter-out rtl/atc_pkg.sv $(BANK_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
-TOP_SHARED := $(wildcard flow/common/*.tcl) flow/top/read_views.tcl $(TOP_SDC) tools/tools.mk \
+TOP_SHARED := $(wildcard flow/common/*.tcl) flow/top/read_views.tcl flow/top/boundary_nets.tcl $(TOP_SDC) tools/tools.mk \
   $(TOP_BANK_LEF) $(TOP_BANK_VIEWS)/atc_bank_slow.lib
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \

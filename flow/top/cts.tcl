@@ -35,11 +35,13 @@ foreach {x y} $trunk_places {
 }
 
 # Bank clock branches
-# Each half of the spine gets a branch buffer at its inner bank column, which feeds one tap for the
-# inner column's two clock gates and one for the outer column's, 119 um further out. Both taps then
-# sit two stages behind the trunk, so the eight partition clocks arrive together, and the tree
-# builder balances the top's registers against them with the partitions' internal latency from
-# their timing views (max_clock_tree_path).
+# Each half of the spine gets a branch buffer midway between its inner and outer bank columns, which
+# feeds one tap for each column's two clock gates. The two taps of a half then hang on wires of equal
+# length, and both halves on equal wires from the trunk's end, so that the routed wires delay the
+# eight partition clocks alike. With the branch at the inner column, the outer tap's 119 um wire
+# arrived 30 to 60 ps late once routed, against a few picoseconds in the estimate. The tree builder
+# balances the top's registers against these clocks with the partitions' internal latency from their
+# timing views (max_clock_tree_path).
 set gates {}
 foreach bank [get_cells -filter "ref_name == atc_bank" *] {
   set pin [get_pins -of_objects $bank -filter "lib_pin_name == clk"]
@@ -53,29 +55,39 @@ set ndr_nets [lmap name [lrange $trunk_buffers 1 end] {
   [[[ord::get_db_block] findInst $name] findITerm A] getNet
 }]
 foreach {outer inner} [list [lindex $columns 0] [lindex $columns 1] [lindex $columns 3] [lindex $columns 2]] {
+  set middle [expr {($inner + $outer) / 2 / $microns}]
   set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [concat [dict get $gates $inner] [dict get $gates $outer]] \
-    -location [list [expr {$inner / $microns}] $spine_middle] -buffer_name clock_bank_branch -net_name clock_bank_branch]
+    -location [list $middle $spine_middle] -buffer_name clock_bank_branch -net_name clock_bank_branch]
   lappend trunk_buffers [$branch getName]
   lappend ndr_nets [[$branch findITerm Y] getNet]
   foreach column [list $inner $outer] {
     set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [dict get $gates $column] \
       -location [list [expr {$column / $microns}] [expr {$spine_middle + 1.0}]] -buffer_name clock_bank_tap -net_name clock_bank_tap]
     lappend trunk_buffers [$tap getName]
+    lappend ndr_nets [[$tap findITerm A] getNet]
   }
 }
 
+# The global router gives up a net's non-default rule where it is crowded, and on the spine it did so
+# for the trunk too. A length bound routes these nets first and makes them give way last. The trunk's
+# last net, from branch to branch, takes the rule alone: routing bounds on it pass to the whole tree
+# of the top's registers.
 set_dont_touch [get_cells $trunk_buffers]
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $ndr_nets {
+foreach net [lsort -unique $ndr_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+  set_net_routing -layers M6-M7 -max_length 150 [get_nets [$net getName]]
 }
+assign_ndr -ndr clock_trunk -net $trunk_net
 
 # Trees
 # SLVT buffers keep the insertion short, and the skew bound stops the builder from spending skew on
-# timing, which the flat timing across both levels would not see.
+# timing, which the flat timing across both levels would not see. Long clock wires were up to 80 ps
+# slower once routed than in the estimate, so no wire of the tree runs over 50 um, and only the roots
+# take a non-default rule: with the rule on every level, the global router dropped it from some 500
+# crowded nets, unevenly.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -max_skew 40 -no_gate_clones
+  -max_skew 40 -no_gate_clones -apply_ndr root_only -distance_between_buffers 50
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the tree's mean arrival once it exists, so the constraints are read again
@@ -85,6 +97,7 @@ estimate_parasitics -placement
 
 # Repair
 # The hold margin covers what the top loses between these estimates and extracted wires.
+source flow/top/boundary_nets.tcl
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10

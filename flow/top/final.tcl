@@ -13,6 +13,7 @@ set_dont_use $kit_dont_use
 set_opt_config -keep_port_buffers 1
 set_routing_layers -signal M2-M7 -clock M5-M7
 
+source flow/top/boundary_nets.tcl
 # Repair on extracted wires
 set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
 repair_routed_timing -hold_margin 10 -extract_args $extraction

@@ -23,6 +23,7 @@ estimate_parasitics -global_routing
 # Setup reads worse on global routes than on the extracted wires to come, and a full resize here
 # speeds up the short paths too, which then cost thousands of hold buffers. Setup repair therefore
 # takes a few cells at a time, and the final stage closes the rest on extracted wires.
+source flow/top/boundary_nets.tcl
 repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 10
 detailed_placement

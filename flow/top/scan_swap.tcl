@@ -12,7 +12,12 @@ if {[llength $power_request] != 1} {
   error "scan swap: expected one pwr_off_req register, found [llength $power_request]"
 }
 set scan_stages [get_cells -filter "ref_name =~ DFF*" {scan_in_stage* scan_out_stage*}]
-set kept [lmap cell [concat $power_request $scan_stages] {get_full_name $cell}]
+if {[llength $scan_stages] != 64} {
+  error "scan swap: expected 64 scan stage registers, found [llength $scan_stages]"
+}
+
+# The database's own names, since the timer's names escape the brackets of a bus bit
+set kept [lmap cell [concat $power_request $scan_stages] {[sta::sta_to_db_inst $cell] getName}]
 set swapped 0
 
 foreach inst [$block getInsts] {
