@@ -43,6 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "only CTRL has writable bits, and it holds two"
+
 # Crossings named by the specification
 [[crossing]]
 scheme = "reset"
@@ -54,6 +59,11 @@ reason = "both resets are asserted asynchronously and released through reset syn
 scheme = "synchroniser"
 from = ["pwr_good"]
 reason = "the regulator's rail status is asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pwr_ctrl.status_init_err", "u_pwr_ctrl.status_rail_err", "u_pwr_ctrl.status_state", "u_pwr_ctrl.u_pwr_good_sync.stage2"]
+reason = "STATUS levels cross from the core clock into pclk; a state caught while it changes is ignored"
 
 [[crossing]]
 scheme = "synchroniser"
