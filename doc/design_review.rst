@@ -50,7 +50,7 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - serious
      - One rule in every power state: every targeted bank done, every earlier
        invalidation acknowledged, every lookup transferred so far answered.
-     - Murphi models (``make model``); ``test=inval`` and ``test=power``
+     - Murphi models (``make model``); ``test=invalidations`` and ``test=power``
    * - DR-5
      - A six-cycle (port, bank) credit loop let a queue of depth 4 carry only
        0.67 lookups a cycle, and a two-entry result buffer capped a bank at 0.4.
@@ -79,14 +79,14 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        a reset, so a request was counted as accepted and then dropped.
      - serious
      - Ready outputs are cleared asynchronously by their reset synchroniser.
-     - ``test=reset`` on ``rst_n``, ``presetn`` and both, in mid-traffic
+     - ``test=resets`` on ``rst_n``, ``presetn`` and both, in mid-traffic
    * - DR-9
      - An invalidation walk kept finding a set that held entries outside its
        range, because find-first-set on the occupancy bitmap does not advance.
      - serious
      - The walk runs on a copy of the bitmap taken at its start and clears
        each bit as it visits the set.
-     - ``test=inval`` (range and context over sets with other contexts); the
+     - ``test=invalidations`` (range and context over sets with other contexts); the
        bank pipeline model
    * - DR-10
      - The E6 to E7 cycle held the clamp, an eight-way arbitration, the 8:1
@@ -100,7 +100,7 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - serious
      - The split is 2.0% top and 0.4% partition, feed points lie over each
        bump's pad, and the M8 and M9 mesh is sized from the bump current.
-     - Sign-off ``ir`` at both levels, fed at the bump pads (full pass)
+     - Sign-off ``ir`` at both levels, fed at the bump pads (runs r07)
    * - DR-12
      - A count of the top's tables gives 23,000 to 32,000 cells against an
        estimate of 17,000.
@@ -122,7 +122,7 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - The slot keeps the context and VA, the miss response returns at once,
        and the slot is freed when the miss port takes the address.
        ``inv_done`` waits only for responses.
-     - ``test=missbp``; Murphi message model
+     - ``test=miss_backpressure``; Murphi message model
    * - R2-3
      - The raw ``pwr_good`` in the clamp enable reaches the clamp gates at
        different times and can pass a hit with a partly clamped PA.
@@ -137,12 +137,12 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - serious
      - The snapshot includes the slots allocated on the same edge and is taken
        no earlier than the cycle after the 1 GB clear.
-     - ``test=inval`` with the banks off; bank pipeline model
+     - ``test=invalidations`` with the banks off; bank pipeline model
    * - R2-5
      - Scan shift toggles ``pwr_off_req`` and can switch the partitions off
        during test.
      - serious
      - The ``pwr_off_req`` register is held at 0 through its data input while
        ``test_mode`` is high and is left out of the scan chains.
-     - ``test=apb`` (test mode with ``scan_en`` toggling); the scan shift
+     - ``test=apb_test`` (test mode with ``scan_en`` toggling); the scan shift
        simulation

@@ -89,6 +89,70 @@ The records below the table give the cause and the fix.
      - 
      - 45,938
      - 7,099
+   * - r04
+     - top
+     - placement, after the RTL changes
+     - +9.6
+     - 0
+     - +20.4
+     - 224
+     - 
+     - 47,371
+     - 8,179
+   * - r05
+     - top
+     - detailed route and final repair
+     - +20.4
+     - 0
+     - +9.8
+     - 450
+     - 0
+     - 61,728
+     - 9,462
+   * - r06
+     - top
+     - final, rebuilt with plain stage registers, closed boundary nets and the new tree
+     - +7.5
+     - 0
+     - +13.4
+     - 1,050
+     - 0
+     - 69,671
+     - 10,064
+   * - r07
+     - bank
+     - sign-off, whole
+     - +54.3
+     - 0
+     - +13.4
+     - 
+     - 0
+     - 20,563
+     - 3,280
+   * - r07
+     - top
+     - sign-off, whole
+     - +11.3
+     - 0
+     - +10.3
+     - 
+     - 0
+     - 69,671
+     - 10,064
+   * - r08
+     - top
+     - final, from the committed flow
+     - +9.0
+     - 0
+     - +9.9
+     - 1,004
+     - 0
+     - 60,587
+     - 9,429
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
-:doc:`r03_top_first_placement`.
+:doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
+:doc:`r05_top_first_route`, :doc:`r06_top_rebuild`, :doc:`r07_signoff`,
+:doc:`r08_top_head_layout`.
+Figures from the sign-off command are also in ``runs/signoff.csv``, which it
+writes with ``--record``.
