@@ -387,3 +387,12 @@ of the period in functional mode. Chains are stitched by location after the
 first global placement, and none ends on a synchroniser's first stage. The
 ``pwr_off_req`` register and the asynchronously cleared ready registers stay out
 of the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 053a48f, after the top's placed timing was closed
+in it and both levels passed their testbench, coverage and mutants. A later
+RTL change needs a reason from a sign-off report, a review finding or a failing
+test, and is made as an ECO with its patch in ``eco/``.
+
