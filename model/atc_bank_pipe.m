@@ -165,7 +165,7 @@ var
   op_pop: boolean;
   inv_fin: boolean;
 
--- Helpers
+-- Functions
 
 function in_range(range: range_t; page: page_t): boolean;
 begin
