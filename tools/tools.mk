@@ -28,3 +28,9 @@ prove = rm -rf $(5) && mkdir -p $(5)/in && folder=$$(realpath $(5)) \
   && python3 tools/eqcheck_job.py $(1) $(THREADS) $(SLOW_LIBS) > $$folder/job.yaml \
   && cd $$folder && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
      tail -5 eqcheck.log; exit $$status; }
+
+# The tools that CI runs must be installed: none comes from a package
+.PHONY: ci-tools
+ci-tools:
+	@for tool in $(SYNTHESIS) $(firstword $(LAYOUT)) $(EQUIVALENCE) $(firstword $(FOUR_STATE_SIM)); do \
+	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
