@@ -23,3 +23,7 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 11100                    # the partition outline that 52% starting utilization gives, frozen with the RTL

@@ -2,6 +2,9 @@
 include = "signoff/atc_bank.limits.toml"
 design = "designs/atc_bank.json"
 
+[vars]
+bank_build = "build/bank"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/atc_bank.sdc"]
@@ -19,9 +22,9 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 [files]
-synth = "build/bank/synth/synth.v"
-def = "build/bank/final.def"
-gds = "build/bank/final.gds"
+synth = "$bank_build/synth/synth.v"
+def = "$bank_build/final.def"
+gds = "$bank_build/final.gds"
 
 # Partition budgets: the top keeps 550 ps before each input and 650 ps after each output
 [[timing.port]]

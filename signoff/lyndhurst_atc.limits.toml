@@ -1,7 +1,7 @@
 # Lyndhurst-ATC top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000                  # twice the planned 17,000 of the top's own logic
+cells = 34000                  # twice the first estimate of 17,000; the size check allows 1.5 times this when synthesized
 
 [limits]
 ir_drop_pct = 2.0              # this level's share of 3% at 1.25x peak, taken at peak: 2.4% less the partition's 0.4%
@@ -71,3 +71,7 @@ min = 3.96
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 122500                   # five bump rows high, four partitions and their channels wide, frozen with the RTL

@@ -5,11 +5,13 @@ patience = 4
 
 [vars]
 bank_views = "build/bank/views"
+bank_build = "build/bank"
+top_build = "build/top"
 
 [files]
-synth = "build/top/synth/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$top_build/synth/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,7 +36,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "atc_bank"
 lef = "$bank_views/atc_bank.lef"
-gds = "build/bank/final.gds"
+gds = "$bank_build/final.gds"
 lib = { slow = "$bank_views/atc_bank_slow.lib", typical = "$bank_views/atc_bank_typical.lib", fast = "$bank_views/atc_bank_fast.lib" }
 
 [[inserted]]

@@ -17,7 +17,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Hold is padded to 12 ps, so that the input ports keep about 10 ps at sign-off. The top's flat
 # timing reads them 4 to 6 ps worse than the partition alone.
 set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
-repair_routed_timing -hold_margin 12 -extract_args $extraction
+routed_repair 12 $extraction
 
 write_db $build/hold.odb
 

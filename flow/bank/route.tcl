@@ -36,7 +36,7 @@ detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 0
 
 # Repair on extracted wires
 set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
-repair_routed_timing -hold_margin 10 -extract_args $extraction
+routed_repair 10 $extraction
 
 write_db $build/route.odb
 

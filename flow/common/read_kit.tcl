@@ -1,6 +1,11 @@
 # Kit views and corners for a layout session
 source [file dirname [info script]]/libs.tcl
 
+# Router commands that OpenROAD does not share
+foreach hook [lsort [glob tools/hooks/*.tcl]] {
+  source $hook
+}
+
 foreach lef $kit_lefs {
   read_lef $lef
 }
