@@ -17,6 +17,7 @@ include flow/bank.mk
 -include model/model.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/upf.mk
 
 .PHONY: ci
 # Every check runs, and the last line counts them

@@ -60,7 +60,7 @@ slvt-share:
 start-utilization:
 	python3 flow/signoff/start_utilization.py --def $(BANK)/floorplan.def --target-pct $(START_UTILIZATION_PCT)
 
-own-checks: flat-timing clock-tree slvt-share start-utilization
+own-checks: flat-timing clock-tree slvt-share start-utilization upf-check
 
 # Each own check must refuse a bad input, for the reason given: a small case of its own, or for
 # flat timing a setup uncertainty of 400 ps, which no path of the core clock meets
@@ -93,7 +93,7 @@ flat-timing-refuse:
 	  FLAT_UNCERTAINTY="8 400",flat_timing,setup misses)
 
 CI_TARGETS += own-checks-refuse
-own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse
+own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse
 
 # Simulation checks of the final netlists, each from its own make file under tests/
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tests/scan/*.mk tests/xprop/*.mk tests/power_sim/*.mk))
