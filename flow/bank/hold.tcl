@@ -20,6 +20,7 @@ set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
 routed_repair 12 $extraction
 
 write_db $build/hold.odb
+write_def $build/hold.def
 
 extract_parasitics -for_timing {*}$extraction
 report_worst_slack -min -digits 1

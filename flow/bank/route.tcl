@@ -30,6 +30,7 @@ estimate_parasitics -global_routing
 set stage global_route
 source flow/bank/report.tcl
 write_db $build/global_route.odb
+write_def $build/global_route.def
 
 # Detailed route
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 0
@@ -39,6 +40,7 @@ set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
 routed_repair 10 $extraction
 
 write_db $build/route.odb
+write_def $build/route.def
 
 extract_parasitics -for_timing {*}$extraction
 set stage route

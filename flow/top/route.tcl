@@ -40,6 +40,7 @@ estimate_parasitics -global_routing
 set stage global_route
 source flow/top/report.tcl
 write_db $build/global_route.odb
+write_def $build/global_route.def
 
 # Detailed route
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 0
