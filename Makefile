@@ -18,6 +18,10 @@ include flow/bank.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/upf.mk
+include flow/reset_bypass.mk
+include flow/handoff.mk
+include flow/reports.mk
+include flow/pictures.mk
 
 .PHONY: ci
 # Every check runs, and the last line counts them

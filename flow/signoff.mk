@@ -60,7 +60,7 @@ slvt-share:
 start-utilization:
 	python3 flow/signoff/start_utilization.py --def $(BANK)/floorplan.def --target-pct $(START_UTILIZATION_PCT)
 
-own-checks: flat-timing clock-tree slvt-share start-utilization upf-check
+own-checks: flat-timing clock-tree slvt-share start-utilization upf-check reset-bypass
 
 # Each own check must refuse a bad input, for the reason given: a small case of its own, or for
 # flat timing a setup uncertainty of 400 ps, which no path of the core clock meets
@@ -93,47 +93,41 @@ flat-timing-refuse:
 	  FLAT_UNCERTAINTY="8 400",flat_timing,setup misses)
 
 CI_TARGETS += own-checks-refuse
-own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse
+own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse reset-bypass-refuse
 
 # Simulation checks of the final netlists, each from its own make file under tests/
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tests/scan/*.mk tests/xprop/*.mk tests/power_sim/*.mk))
 SIGNOFF_SIM_TARGETS ?= scan xprop power-sim
+# Reports that the run records beside the checks
+SIGNOFF_REPORT_TARGETS ?=
 
 # Sign-off
 # Recursive calls read the same make file and folders as this one.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BANK=$(BANK) TOP=$(TOP) OWN_CHECKS=$(OWN_CHECKS)
 
-# Every level is built again from its sources, then judged by the sign-off command, one level at a
-# time, and by the own checks. A step that fails does not stop the later ones, so one run shows
-# every miss; the run fails if any step failed.
+# Every level is built again from its sources, then judged by the sign-off command and by the own
+# checks. The partition's sign-off runs while the top is built on its views. A step that fails does
+# not stop the later ones, so one run shows every miss; the run fails if any step failed.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_RECORD ?=
+BANK_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 8
 signoff:
 	rm -rf $(BANK) $(TOP) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(OWN_CHECKS)
 	mkdir -p $(OWN_CHECKS)
 	$(SIGNOFF_MAKE) bank
-	$(SIGNOFF_MAKE) top
 	@failed=""; \
-	$(SIGNOFF) run $(BANK_SIGNOFF) --out $(BANK_SIGNOFF_OUT) > $(OWN_CHECKS)/signoff_atc_bank.log 2>&1 \
-	  || failed="$$failed atc_bank"; \
+	$(SIGNOFF) run $(BANK_SIGNOFF) $(SIGNOFF_RECORD) -j $(BANK_SIGNOFF_JOBS) --out $(BANK_SIGNOFF_OUT) \
+	  > $(OWN_CHECKS)/signoff_atc_bank.log 2>&1 & bank_run=$$!; \
+	$(SIGNOFF_MAKE) top || failed="$$failed top-layout"; \
+	wait $$bank_run || failed="$$failed atc_bank"; \
 	tail -n 1 $(OWN_CHECKS)/signoff_atc_bank.log; \
-	$(SIGNOFF) run signoff/lyndhurst_atc.toml --out $(TOP_SIGNOFF_OUT) > $(OWN_CHECKS)/signoff_lyndhurst_atc.log 2>&1 \
-	  || failed="$$failed lyndhurst_atc"; \
+	$(SIGNOFF) run signoff/lyndhurst_atc.toml $(SIGNOFF_RECORD) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) \
+	  > $(OWN_CHECKS)/signoff_lyndhurst_atc.log 2>&1 || failed="$$failed lyndhurst_atc"; \
 	tail -n 1 $(OWN_CHECKS)/signoff_lyndhurst_atc.log; \
-	$(SIGNOFF_MAKE) -k own-checks flat-timing-refuse || failed="$$failed own-checks"; \
-	for target in $(SIGNOFF_SIM_TARGETS); do \
+	for target in own-checks flat-timing-refuse $(SIGNOFF_SIM_TARGETS) $(SIGNOFF_REPORT_TARGETS); do \
 	  if ! $(SIGNOFF_MAKE) -n $$target > /dev/null 2>&1; then echo "FAIL no make target $$target"; failed="$$failed $$target"; \
-	  elif ! $(SIGNOFF_MAKE) $$target; then failed="$$failed $$target"; fi; \
+	  elif ! $(SIGNOFF_MAKE) -k $$target; then failed="$$failed $$target"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
-
-# Hand-off views for chip integration
-HANDOFF ?= build/handoff
-HANDOFF_VIEWS := $(TOP)/views/lyndhurst_atc.lef $(TOP)/views/lyndhurst_atc.v $(BANK)/views/atc_bank.v \
-  $(foreach corner,slow typical fast,$(TOP)/views/lyndhurst_atc_$(corner).lib $(TOP)/views/lyndhurst_atc_$(corner).spef \
-  $(BANK)/views/atc_bank_$(corner).spef) $(TOP_SDC) upf/lyndhurst_atc.upf
-
-handoff: top-gds top-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/lyndhurst_atc.gds
-	cp $(HANDOFF_VIEWS) $(HANDOFF)/
-	@ls $(HANDOFF)

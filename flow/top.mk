@@ -6,7 +6,7 @@ TOP_BANK_VIEWS ?= $(BANK)/views
 # The partition's own modules stay out: the top sees atc_bank through its views.
 BANK_ONLY_RTL := $(wildcard rtl/atc_bank*.sv rtl/atc_sram_*.sv rtl/atc_walk_bitmap.sv)
 TOP_RTL ?= rtl/atc_pkg.sv $(filter-out rtl/atc_pkg.sv $(BANK_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
-TOP_SHARED := $(wildcard flow/common/*.tcl) flow/top/read_views.tcl flow/top/boundary_nets.tcl $(TOP_SDC) tools/tools.mk \
+TOP_SHARED := $(wildcard flow/common/*.tcl) flow/top/read_views.tcl flow/top/boundary_nets.tcl flow/top/modes.tcl flow/top/rows.tcl $(TOP_SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl) \
   $(TOP_BANK_LEF) $(TOP_BANK_VIEWS)/atc_bank_slow.lib
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -45,7 +45,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 # Placement
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_SHARED)
+	@$(STAMP) $@ $< flow/top/place.tcl flow/top/port_buffers.tcl flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_SHARED)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP)/place.log)
@@ -64,7 +64,7 @@ top-early: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/report.tcl $(TOP_SHARED)
+	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/scan_reorder.tcl flow/top/report.tcl $(TOP_SHARED)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/cts.tcl,$(TOP)/cts.log)
@@ -119,8 +119,3 @@ $(TOP)/views/lyndhurst_atc.lef: $(TOP)/final.odb flow/top/views.tcl $(TOP_SHARED
 
 # The top from synthesis to GDS and views
 top: top-gds top-views
-
-# The README's layout picture, committed; drawn from the merged GDS
-.PHONY: picture
-picture: $(TOP)/final.gds
-	$(PYTHON_EXE) flow/scripts/picture.py $(TOP)/final.gds runs/layout.png --width 1000 --depth 3
