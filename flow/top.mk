@@ -64,7 +64,7 @@ top-early: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/scan_reorder.tcl flow/top/report.tcl $(TOP_SHARED)
+	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/report.tcl $(TOP_SHARED)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/cts.tcl,$(TOP)/cts.log)

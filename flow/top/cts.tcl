@@ -76,7 +76,7 @@ set_dont_touch [get_cells $trunk_buffers]
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [lsort -unique $ndr_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M6-M7 -max_length 150 [get_nets [$net getName]]
+  bound_net_routing [get_nets [$net getName]] M6-M7 150
 }
 assign_ndr -ndr clock_trunk -net $trunk_net
 
@@ -97,11 +97,11 @@ read_sdc flow/sdc/lyndhurst_atc.sdc
 estimate_parasitics -placement
 
 # Repair
-# The hold margin covers what the top loses between these estimates and extracted wires.
+# Hold waits for the global routes: the clock wires, which set most hold slack here, were up to 80 ps
+# slower once routed than in this estimate, so buffers chosen now would be guesses.
 source flow/top/boundary_nets.tcl
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 global_connect

@@ -15,8 +15,23 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 
 source flow/top/boundary_nets.tcl
 # Repair on extracted wires
+# These wires are extracted as sign-off extracts them. Functional paths keep 10 ps of hold, for the
+# few picoseconds that flat timing reads below the partitions' views at their pins; the scan inputs
+# are left out of that pass, since a shift link needs only 1 ps here, and are padded in a pass of
+# their own. Neither pass rebuffers for slew or load: the router counts some 13,000 pins at its own
+# limits on nets into and over the partitions, which sign-off's slew, capacitance and fanout check
+# does not ask for (it passed run r08 with them), and mending them cost up to 3,900 buffers and
+# broke setup by 145 ps.
 set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
-repair_routed_timing -hold_margin 10 -extract_args $extraction
+source flow/top/modes.tcl
+set scan_inputs [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"]
+read_mode func
+set_false_path -hold -to $scan_inputs
+routed_repair 10 $extraction 0
+unset_path_exceptions -hold -to $scan_inputs
+read_mode scan_shift
+routed_repair 1 $extraction 0
+read_mode free
 
 # Fill
 filler_placement $kit_fillers

@@ -25,13 +25,20 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AON VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -nets {VDD_AON VSS}
+
+# M7 of the top takes the partitions' M7 pattern, so that a net that crosses a partition on a free
+# track finds the same track free in the spine and the strips. With the two patterns 7.1 um apart,
+# nets from the spine to the north strip ran into the strips' straps just past the partitions' edge,
+# which global routing could not pass.
+set columns [lsort -unique -real [lmap {name site} $bank_sites {lindex $site 0}]]
+set m7_pitch 10.8
+set m7_offset [expr {fmod([lindex $columns 0] + 1.0 - [lindex $core_area 0], $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset -nets {VDD_AON VSS}
 
 # M9 of the top repeats with the partitions, at the pitch nearest the mesh pitch that divides their
 # spacing, and puts a VDD_AON strap in the middle of every channel. Those straps run the full height
 # and carry the strips' supply from the spine; off the channels' middle they would be cut at the
 # partitions' edges.
-set columns [lsort -unique -real [lmap {name site} $bank_sites {lindex $site 0}]]
 set period [expr {[lindex $columns 1] - [lindex $columns 0]}]
 set top_pitch [expr {$period / floor($period / $mesh_pitch)}]
 set channel_middle [expr {([lindex $columns 0] + $bank_width + [lindex $columns 1]) / 2}]
@@ -68,9 +75,10 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
   set low [expr {$left + $bank_width + 1.0}]
   set high [expr {$right - 1.0}]
   set taken [list [list -1e9 $low] [list $high 1e9]]
-  for {set k [expr {int(($low - $origin) / 10.8) - 1}]} {$k <= int(($high - $origin) / 10.8) + 1} {incr k} {
-    foreach {from to} {0.728 1.272 1.816 2.360} {
-      lappend taken [list [expr {$origin + $k * 10.8 + $from - 0.6}] [expr {$origin + $k * 10.8 + $to + 0.6}]]
+  for {set k [expr {int(($low - $origin) / $m7_pitch) - 1}]} {$k <= int(($high - $origin) / $m7_pitch) + 1} {incr k} {
+    foreach centre [list $m7_offset [expr {$m7_offset + 1.088}]] {
+      set strap [expr {$origin + $k * $m7_pitch + $centre}]
+      lappend taken [list [expr {$strap - 0.272 - 0.6}] [expr {$strap + 0.272 + 0.6}]]
     }
   }
   set gap {0 0}

@@ -19,6 +19,8 @@ source flow/top/scan_stitch.tcl
 # Port buffers
 # The scan outputs are buffered once the chains end on them.
 buffer_ports -inputs -outputs
+source flow/top/rows.tcl
+source flow/top/port_buffers.tcl
 
 # Placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1

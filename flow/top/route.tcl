@@ -14,10 +14,15 @@ set_opt_config -keep_port_buffers 1
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Global route
-# The spine's east-west wiring is the crowded part, on M2, M4 and M6, and M2 keeps some room for the
-# cells' own pin access.
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3-M7 0.2
+# The spine's east-west wiring is the crowded part, on M2, M4 and M6. M2 keeps room for the cells'
+# own pin access, and M3 and M5 for the vias that reach M2 and M4. M4, M6 and M7 hold no pins, and
+# detailed routing cleared the r08 layout with no violation where global routing had counted 1,004
+# tracks of overflow at a fifth of each layer held back, so they keep a tenth.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.1
 global_route -congestion_report_file $build/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 # Setup reads worse on global routes than on the extracted wires to come, and a full resize here
@@ -25,7 +30,24 @@ estimate_parasitics -global_routing
 # takes a few cells at a time, and the final stage closes the rest on extracted wires.
 source flow/top/boundary_nets.tcl
 repair_timing -setup -few_cells
+
+# Hold, one mode at a time
+# A shift link is a register's output wired to its neighbour's scan input, so its delay hardly moves
+# from global routes to extracted wires, and it gets 3 ps over the uncertainty. Functional paths keep
+# 10 ps, which also covers the few picoseconds that flat timing reads below the partition's views at
+# its pins. In the functional pass the scan inputs are left out, since the kit's scan flops keep an
+# unconditional hold check on SI whatever the scan enable.
+source flow/top/modes.tcl
+set scan_inputs [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"]
+read_mode scan_shift
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 3
+read_mode func
+set_false_path -hold -to $scan_inputs
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
+unset_path_exceptions -hold -to $scan_inputs
+read_mode free
 detailed_placement
 global_connect
 global_route -start_incremental
