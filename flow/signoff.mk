@@ -11,7 +11,7 @@ CLOCK_SKEW_PS ?= 100
 SLVT_LIMIT_PCT ?= 25
 START_UTILIZATION_PCT ?= 52
 
-.PHONY: signoff own-checks own-checks-refuse flat-timing clock-tree slvt-share start-utilization \
+.PHONY: signoff own-checks own-checks-refuse route-overflow route-overflow-refuse ir-rails ir-rails-refuse flat-timing clock-tree slvt-share start-utilization \
   flat-timing-refuse clock-tree-refuse slvt-share-refuse start-utilization-refuse handoff
 
 # Flat timing
@@ -60,7 +60,28 @@ slvt-share:
 start-utilization:
 	python3 flow/signoff/start_utilization.py --def $(BANK)/floorplan.def --target-pct $(START_UTILIZATION_PCT)
 
-own-checks: flat-timing clock-tree slvt-share start-utilization upf-check reset-bypass
+# Global routing ahead of detailed routing leaves no overflow at either level
+route-overflow:
+	python3 flow/signoff/route_overflow.py $(BANK)/route.congestion.rpt
+	python3 flow/signoff/route_overflow.py $(TOP)/route.congestion.rpt
+
+route-overflow-refuse:
+	@mkdir -p $(OWN_CHECKS)
+	@$(call expect_failure,python3 flow/signoff/route_overflow.py tests/cases/overflow_bad/route.congestion.rpt,route_overflow,overflow of)
+
+# Each rail's drop through both levels, at 1.25 times the peak workload's power
+IR_LIMIT_PCT ?= 3
+ir-rails:
+	@mkdir -p $(OWN_CHECKS)
+	python3 flow/signoff/ir_rails.py --top $(TOP_SIGNOFF_OUT)/report.json --partition $(BANK_SIGNOFF_OUT)/report.json \
+	  --limit-pct $(IR_LIMIT_PCT) > $(OWN_CHECKS)/ir_rails.rpt 2>&1; status=$$?; cat $(OWN_CHECKS)/ir_rails.rpt; exit $$status
+
+ir-rails-refuse:
+	@mkdir -p $(OWN_CHECKS)
+	@$(call expect_failure,python3 flow/signoff/ir_rails.py --top tests/cases/ir_rails_bad/top.json \
+	  --partition tests/cases/ir_rails_bad/partition.json --limit-pct $(IR_LIMIT_PCT),ir_rails,VDD_SW drops)
+
+own-checks: flat-timing clock-tree slvt-share start-utilization upf-check reset-bypass route-overflow ir-rails
 
 # Each own check must refuse a bad input, for the reason given: a small case of its own, or for
 # flat timing a setup uncertainty of 400 ps, which no path of the core clock meets
@@ -93,7 +114,8 @@ flat-timing-refuse:
 	  FLAT_UNCERTAINTY="8 400",flat_timing,setup misses)
 
 CI_TARGETS += own-checks-refuse
-own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse reset-bypass-refuse
+own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse reset-bypass-refuse \
+  route-overflow-refuse ir-rails-refuse
 
 # Simulation checks of the final netlists, each from its own make file under tests/
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tests/scan/*.mk tests/xprop/*.mk tests/power_sim/*.mk))
