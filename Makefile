@@ -20,6 +20,7 @@ include flow/signoff.mk
 include flow/upf.mk
 include flow/reset_bypass.mk
 include flow/handoff.mk
+include flow/worst_paths.mk
 include flow/reports.mk
 include flow/pictures.mk
 
