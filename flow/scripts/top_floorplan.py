@@ -56,6 +56,13 @@ def cell_area(netlist, sizes, skip):
     return area, count
 
 
+def partitions(netlist):
+    """Instances of atc_bank in the netlist, in the order of their names' numbers."""
+    pattern = re.compile(r"^\s*atc_bank\s+(\\\S+|\w+)\s*\(")
+    names = [match.group(1) for match in map(pattern.match, open(netlist)) if match]
+    return sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -83,11 +90,15 @@ def main():
     north_y = snap(die_height - STRIP - bank_height, ROW)
     spine = (0.0, south_y + bank_height, die_width, north_y)
     # One spacing for all columns (period), so that the grid's M9 pattern repeats with them
+    # The first four partitions take the north row from west to east, the next four the south row
+    banks = partitions(args.netlist)
+    if len(banks) != 8:
+        sys.exit(f"top_floorplan: expected eight atc_bank instances in {args.netlist}, found {len(banks)}")
     sites = {}
     for column in range(4):
         x = round(snap(WEST_MARGIN, MACRO_STEP) + column * period, 4)
-        sites[f"u_bank{column}"] = (x, north_y, "R0")
-        sites[f"u_bank{column + 4}"] = (x, south_y, "MX")
+        sites[banks[column]] = (x, north_y, "R0")
+        sites[banks[column + 4]] = (x, south_y, "MX")
 
     # Free area for the top's cells: everything outside the partitions
     free = die_width * die_height - 8 * bank_width * bank_height

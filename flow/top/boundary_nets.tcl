@@ -3,7 +3,7 @@
 # meets. The nets from the partitions' output pins to the clamps are closed to repair, which then
 # puts any hold buffer after the clamp.
 set boundary_nets {}
-foreach bank [get_cells u_bank*] {
+foreach bank [get_cells -filter "ref_name == atc_bank" *] {
   foreach pin [get_pins -of_objects $bank -filter "direction == output"] {
     lappend boundary_nets [get_nets -of_objects $pin]
   }

@@ -1,7 +1,9 @@
 # Top power grid
 # VDD_AON and VSS feed the top's cells in the spine and strips, VDD_SW and VSS the partitions, whose
 # M6 straps are their supply pins. Above them M7, M8 and M9 form one mesh of both rails under the bumps.
-add_global_connection -net VDD_SW -inst_pattern {^u_bank[0-7]$} -pin_pattern {^VDD$} -power
+foreach bank [get_cells -filter "ref_name == atc_bank" *] {
+  add_global_connection -net VDD_SW -inst_pattern "^[get_full_name $bank]\$" -pin_pattern {^VDD$} -power
+}
 add_global_connection -net VDD_AON -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
