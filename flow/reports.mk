@@ -5,7 +5,7 @@
 # Cells by purpose at each stage
 CELL_USAGE := python3 flow/scripts/cell_usage.py
 CELL_USAGE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-TOP_STAGE_DEFS ?= $(foreach stage,place cts global_route route final,$(TOP)/$(stage).def)
+TOP_STAGE_DEFS ?= $(foreach stage,place cts global_route route repair final,$(TOP)/$(stage).def)
 BANK_STAGE_DEFS ?= $(foreach stage,place cts global_route route hold final,$(BANK)/$(stage).def)
 TOP_CELL_USAGE ?= $(TOP)/cell_usage
 BANK_CELL_USAGE ?= $(BANK)/cell_usage

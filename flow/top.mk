@@ -13,7 +13,7 @@ TOP_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_LAYOUT_ENV := TOP_BUILD=$(TOP) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_VIEWS=$(TOP_BANK_VIEWS)
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-gds top-views top-sources top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-repair top-final top-gds top-views top-sources top-early
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -80,14 +80,24 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/route.tcl,$(TOP)/route.log)
 	python3 flow/scripts/check_log.py $(TOP)/route.log
 
-# Final database: repair on extracted wires, fill
+# Repair on extracted wires
+top-repair: $(TOP)/repair.odb
+
+$(TOP)/repair.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $< flow/top/repair.tcl flow/top/report.tcl $(TOP_SHARED)
+
+$(TOP)/repair.odb: $(TOP)/repair.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/repair.tcl,$(TOP)/repair.log)
+	python3 flow/scripts/check_log.py $(TOP)/repair.log
+
+# Final database: the ECO on the routed database, fill, the netlist
 top-final: $(TOP)/final.odb
 
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $< flow/top/final.tcl flow/top/report.tcl $(TOP_SHARED)
+$(TOP)/final.stamp: $(TOP)/repair.odb FORCE
+	@$(STAMP) $@ $< flow/top/eco.tcl flow/top/report.tcl $(TOP_SHARED)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(TOP_LAYOUT_ENV) $(call layout,flow/top/final.tcl,$(TOP)/final.log)
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/eco.tcl,$(TOP)/final.log)
 	python3 flow/scripts/check_log.py $(TOP)/final.log
 
 # GDS: the top's wires and the kit's cells, then the partition's own GDS in its eight places

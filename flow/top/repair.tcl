@@ -1,4 +1,4 @@
-# Top final stage: repair on extracted wires, fill, the final database and netlist
+# Top repair stage: setup and hold on extracted wires
 set build $::env(TOP_BUILD)
 set ::env(FLOW_CORNERS) {slow fast}
 source flow/top/read_views.tcl
@@ -33,16 +33,9 @@ read_mode scan_shift
 routed_repair 1 $extraction 0
 read_mode free
 
-# Fill
-filler_placement $kit_fillers
-global_connect
-check_placement
-drt::check_drc -output_file $build/final.drc.rpt
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+write_db $build/repair.odb
+write_def $build/repair.def
 
 extract_parasitics -for_timing {*}$extraction
-set stage final
+set stage repair
 source flow/top/report.tcl

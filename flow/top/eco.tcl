@@ -1,0 +1,207 @@
+# Top ECO on the routed database: port registers whose clock comes early, then fill
+# Sign-off holds every port register's clock within 5% of the period of their mean arrival at the
+# slow corner. The tree builder balances all of the top's registers together, and a few ready
+# registers beside the north pins came up to 47.4 ps early in func and banks_off (run r13). Each
+# such register gets a buffer of its own in front of its clock pin, placed beside it, and only the
+# nets that change are routed again.
+set build $::env(TOP_BUILD)
+set ::env(FLOW_CORNERS) {slow fast}
+source flow/top/read_views.tcl
+read_db $build/repair.odb
+set ::env(FLOW_TEST_FREE) 1
+set ::clock_tree_built 1
+read_sdc flow/sdc/lyndhurst_atc.sdc
+source flow/top/modes.tcl
+read_mode func
+source flow/common/rc.tcl
+set_dont_use $kit_dont_use
+set_opt_config -keep_port_buffers 1
+set_routing_layers -signal M2-M7 -clock M5-M7
+set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
+set block [ord::get_db_block]
+
+# Port registers of clk: registers that a data port reaches, or that reach one, through logic alone
+proc sequential {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]
+    || [$inst isBlock] || [[$inst getMaster] isBlock]}]
+}
+
+proc port_registers {block} {
+  set found {}
+  set seen [dict create]
+  set nets {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "INPUT" && [regexp {^(req|fill|inv|miss_ready)} [$port getName]]} {
+      lappend nets [$port getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[sequential $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "OUTPUT" && [regexp {^(req|rsp|miss|fill_ready|inv_ready|inv_done|pwr_off_req)} [$port getName]]} {
+      lappend nets [$port getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[sequential $inst]} {
+      if {[string match {Q*} [[$driver getMTerm] getName]]} {
+        lappend found $inst
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+  set clock_pins [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "lib_pin_name == CLK"] {
+    dict set clock_pins [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] $pin
+  }
+  set pins {}
+  foreach inst [lsort -unique $found] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $clock_pins $name]} {
+      lappend pins [dict get $clock_pins $name]
+    }
+  }
+  if {[llength $pins] != [llength [lsort -unique $found]]} {
+    error "eco: [llength [lsort -unique $found]] port registers, of which [llength $pins] found by the timer"
+  }
+  return $pins
+}
+
+proc arrivals {pins} {
+  set result {}
+  foreach pin $pins {
+    lappend result [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $result
+}
+
+set period 941.0
+set limit [expr {0.05 * $period}]
+# The mean differs by mode by a few picoseconds, and the timer reads arrivals about 2 ps apart from
+# sign-off's, so registers are brought to 8 ps inside the limit.
+set aim [expr {$limit - 8.0}]
+extract_parasitics -for_timing {*}$extraction
+set pins [port_registers $block]
+if {[llength $pins] < 500} {
+  error "eco: found only [llength $pins] port registers"
+}
+set timed [arrivals $pins]
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $timed {lindex $entry 1}]] / [llength $timed]}]
+puts [format "eco: %d port registers of clk, mean arrival %.1f ps at SS" [llength $timed] $mean]
+
+set early {}
+foreach entry $timed {
+  lassign $entry pin arrival
+  if {$arrival < $mean - $aim} {
+    # A later clock also launches the register's own paths later
+    set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    set launch_slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+    if {$launch_slack < 30.0} {
+      puts [format "eco: %s arrives %.1f ps before the mean, but its own paths have only %.1f ps" \
+        [get_full_name $pin] [expr {$mean - $arrival}] $launch_slack]
+      continue
+    }
+    lappend early [list $pin [expr {$mean - $aim - $arrival}]]
+  } elseif {$arrival > $mean + $limit} {
+    puts [format "eco: %s arrives %.1f ps after the mean, which no added cell can mend" [get_full_name $pin] [expr {$arrival - $mean}]]
+  }
+}
+
+# Edits
+# One BUFx2 in RVT delays a lone clock pin by about 20 ps at the slow corner; a register short by
+# more gets two.
+global_route -start_incremental
+set new_cells {}
+set changed_nets {}
+foreach entry $early {
+  lassign $entry pin short
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$register getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  lappend changed_nets [[[$register findITerm CLK] getNet] getName]
+  set count [expr {$short > 18.0 ? 2 : 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_clock -net_name port_clock]
+    lappend new_cells [$block findInst [get_full_name $buffer]]
+    lappend changed_nets [[[$register findITerm CLK] getNet] getName]
+  }
+  puts [format "eco: %s short by %.1f ps, %d buffer(s)" [get_full_name $pin] $short $count]
+}
+puts "eco: [llength $early] port registers delayed with [llength $new_cells] buffers"
+
+# Only the new cells move into legal places
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt -allow_congestion
+detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter 64 -verbose 0
+
+# Arrivals after the edits
+extract_parasitics -for_timing {*}$extraction
+set after [arrivals $pins]
+set values [lmap entry $after {lindex $entry 1}]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set spread [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+puts [format "eco: mean arrival %.1f ps, farthest port register %.1f ps from it (limit %.2f ps)" $mean $spread $limit]
+
+# Fill
+filler_placement $kit_fillers
+global_connect
+check_placement
+drt::check_drc -output_file $build/final.drc.rpt
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+
+read_mode free
+extract_parasitics -for_timing {*}$extraction
+set stage final
+source flow/top/report.tcl
