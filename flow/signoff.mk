@@ -121,7 +121,7 @@ own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse 
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tests/scan/*.mk tests/xprop/*.mk tests/power_sim/*.mk))
 SIGNOFF_SIM_TARGETS ?= scan xprop power-sim
 # Reports that the run records beside the checks
-SIGNOFF_REPORT_TARGETS ?= worst-paths cell-usage-bank cell-usage-top picture drop-maps
+SIGNOFF_REPORT_TARGETS ?= worst-paths cell-usage-bank cell-usage-top picture drop-maps handoff
 
 # Sign-off
 # Recursive calls read the same make file and folders as this one.
@@ -148,8 +148,7 @@ signoff:
 	  > $(OWN_CHECKS)/signoff_lyndhurst_atc.log 2>&1 || failed="$$failed lyndhurst_atc"; \
 	tail -n 1 $(OWN_CHECKS)/signoff_lyndhurst_atc.log; \
 	for target in own-checks flat-timing-refuse worst-paths-refuse $(SIGNOFF_SIM_TARGETS) $(SIGNOFF_REPORT_TARGETS); do \
-	  if ! $(SIGNOFF_MAKE) -n $$target > /dev/null 2>&1; then echo "FAIL no make target $$target"; failed="$$failed $$target"; \
-	  elif ! $(SIGNOFF_MAKE) -k $$target; then failed="$$failed $$target"; fi; \
+	  $(SIGNOFF_MAKE) -k $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

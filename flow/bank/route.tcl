@@ -24,7 +24,13 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 global_route -start_incremental
+# The router writes no report when nothing overflows, so the last global route's report starts
+# empty and an empty one means no overflow.
+file delete -force $build/route.congestion.rpt
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt -allow_congestion
+if {![file exists $build/route.congestion.rpt]} {
+  close [open $build/route.congestion.rpt w]
+}
 estimate_parasitics -global_routing
 
 set stage global_route

@@ -51,7 +51,13 @@ read_mode free
 detailed_placement
 global_connect
 global_route -start_incremental
+# The router writes no report when nothing overflows, so the last global route's report starts
+# empty and an empty one means no overflow.
+file delete -force $build/route.congestion.rpt
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt -allow_congestion
+if {![file exists $build/route.congestion.rpt]} {
+  close [open $build/route.congestion.rpt w]
+}
 
 # Antennas
 # The kit's LEF states no antenna rules, so this finds nothing today; it stays for a kit that does.
