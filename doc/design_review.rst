@@ -93,21 +93,25 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        select and the slot join, about 1,055 ps against 941 ps.
      - serious
      - The slot join, class priority and PA assembly move to E7 to E8.
-     - Placed timing of the top at the slow corner (runs/)
+     - Flat timing of both levels in every mode and the worst paths of the
+       clamp and crossbar family at SS (``make flat-timing``, ``make worst-paths``,
+       run r13)
    * - DR-11
      - The strap mesh would drop 2.4% to 3.0% in the top alone against a top
        share of 1.6%.
      - serious
      - The split is 2.0% top and 0.4% partition, feed points lie over each
        bump's pad, and the M8 and M9 mesh is sized from the bump current.
-     - Sign-off ``ir`` at both levels, fed at the bump pads (runs r07)
+     - Sign-off ``ir`` at both levels, fed at the bump pads, and each rail
+       through both levels (``make ir-rails``, run r13)
    * - DR-12
      - A count of the top's tables gives 23,000 to 32,000 cells against an
        estimate of 17,000.
      - moderate
      - Clock-gated table writes; the planned size is corrected after the
        first synthesis if the count confirms it.
-     - Cell counts at the first synthesis (runs/)
+     - Cell counts at the first synthesis (runs r01 to r03) and the sizes in
+       :doc:`plan`
    * - R2-1
      - A fill waiting at its port while a bank FIFO is full can be overtaken by
        a later invalidation and write back the old translation.

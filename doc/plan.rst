@@ -281,39 +281,50 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table::
+.. list-table:: Cells of the release build (run r13)
    :header-rows: 1
 
    * - level
      - planned
      - synthesized
-     - as placed and routed
+     - as placed
+     - as routed
    * - partition
-     - 20,000 cells, 3 macros
-     - 14,905 cells
-     - 20,563 cells, 3,280 um2 of cells
+     - 20,000, 3 macros
+     - 14,905
+     - 16,612
+     - 20,457
    * - top
-     - 34,000 cells
-     - 34,239 cells
-     - see the README
+     - 34,000 (first estimate 17,000)
+     - 34,356
+     - 48,348
+     - 61,777
    * - block
-     - about 200,000 cells, 24 macros
-     - 153,500 cells
-     - 
+     - about 177,000, 24 macros
+     - 153,596
+     - 181,244
+     - 225,433
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
 entries with their four search ports about 7,300 cells and the eight result
-buffers about 5,600. The planned size is therefore 34,000 cells. The queue
-depth of 8 brings the routed partition nearest its estimate of 20,000 cells
-(runs r01 and r02). Scan, the clock tree and hold repair add about a third to a
-partition's synthesized count, and 3,181 of its routed cells are hold buffers
-on the partition's input paths.
+buffers about 5,600. The plan's count of the tables had suggested 23,000 to
+32,000, so the planned size was corrected to 34,000 cells, and the size check
+allows 1.5 times that at synthesis. The queue depth of 8 brings the partition
+nearest its estimate of 20,000 cells (runs r01 and r02). The block as placed is
+2.4% over the requirement's 177,000.
+
+Placement adds the port buffers and the repeaters on the long nets across the
+spine (about 10,000 in the top), and the clock tree and hold repair add the
+rest. Most of the top's routed cells beyond placement are hold buffers on scan
+links (run r09), and 3,291 of the partition's are hold buffers, mostly on its
+input paths and memory pins. ``make cell-usage-top`` and ``make cell-usage-bank``
+count each stage's cells by purpose.
 
 Floorplan
 ---------
 
-The partition is 111.02 x 99.36 um. Its two 256x128 macros (16.72 x 84 um)
+The partition is 110.59 x 99.36 um. Its two 256x128 macros (16.72 x 84 um)
 stand at the west and east edges and the 64x256 (33.25 x 46.8 um) against the
 outer edge in the middle. Every macro pin lies on its LEF's west edge, so the
 west 256x128 is mirrored (MY) to face inward and the east one stays R0. The
@@ -331,7 +342,13 @@ with 8 um channels. The north and south strips are 4.32 um high, since they
 hold only the port registers, their hash and their buffers. The rest of the
 height goes to the spine (42.7 um), whose east-west wiring binds first: with
 8.1 um strips and a 35 um spine, global routing overflowed by 1,059 tracks.
-The clamps and bank clock gates are placed beside each partition's pins.
+Over the partitions the top has only M7, which runs north to south, so every
+east-west wire of the top lies in the spine or a strip. The clamps and bank
+clock gates are placed beside each partition's pins, and each port's buffer is
+fixed in the row next to its pin, since buffers left to the placer drifted up
+to 26 um along the north strip and their wires overflowed its top row (run
+r10). The top's M7 straps repeat the partitions' M7 pattern, so that a net
+crossing a partition on a free M7 track finds that track free in the strip.
 
 Power
 -----
@@ -352,6 +369,17 @@ over the 40 um radius that a bump serves drops about 5 mV. M8 is laid in bands,
 an M7 strap in each channel joins the two rows of ``VDD_SW`` across the spine.
 Sign-off feeds each rail at points over each bump's pad.
 
+Each partition's outputs pass its own clamps in the top, AND cells on
+``VDD_AON`` that hold the outputs low while that partition's bit of the
+controller's clamp register (``u_pwr_ctrl.clamp_reg[b]``) is low. The UPF gives
+each partition its own isolation strategy (``iso_bank0`` to ``iso_bank7``) on
+that bit and marks the partition inputs as needing no isolation, because they
+are driven from the always-on top. In test mode the controller opens every
+clamp and never asks for the rail to go off. ``make upf-check`` holds the UPF to
+the top's final netlist and DEF: each partition output reaches only buffers
+before its clamp, each clamp's control comes from its strategy's register, and
+no clamp or top cell lies in ``PD_BANKS`` or on ``VDD_SW``.
+
 Inside the partition, M5 straps of 0.12 um every 2.7 um and M6 straps of
 0.288 um every 5.4 um end in the M6 supply pins. The worst point is under the
 64x256 macro, which takes about 11 mA through its M4 rails and the M5 to M6 vias,
@@ -360,13 +388,23 @@ and sign-off measured 0.257% there.
 Clock
 -----
 
-``clk`` enters at the north-east corner. A trunk runs down the east strip to the
-spine and then along the spine on M7 with double width and spacing, to the eight
-partition clock gates and the top's registers. The insertion limit is 595 ps
+``clk`` enters at the north-east corner. A trunk runs down the east margin on M7
+to the spine and then west along the spine on M6, since M7 runs north to south
+only, with double width and spacing, to the eight partition clock gates and the
+top's registers. The insertion limit is 595 ps
 and the skew limit 100 ps over every register of both levels. At the slow corner
 the plan gives 380 ps from the port to each partition clock pin and 190 ps
-inside the partition, and keeps 25 ps in reserve. The partition's tree measured
-165 to 180 ps with 14 ps of skew.
+inside the partition, and keeps 25 ps in reserve.
+
+The partition's tree starts at a BUFx12f root in the first row above its clock
+pin, so that the top's clock wire ends on one 2.3 fF input and the tree starts
+at the spine edge. Its buffers are SLVT, because the same tree in LVT reached
+208 ps at the slow corner. Leaves take at most 32 registers within 40 um: behind
+one queue entry's gate the registers lie 0.03 to 0.06 per um2, so 32 of them fill
+a patch of 23 to 33 um. The memories stay sinks of the tree builder, which gives
+each 25 fF clock pin a leaf of its own balanced with the registers; hung on the
+register tree afterwards they came 10 to 20 ps late. The partition's registers
+measured a mean arrival of 158 ps at SS with 15 ps of skew in sign-off.
 
 Boundary timing
 ---------------
@@ -377,6 +415,26 @@ both levels together is the final judge. The partition keeps at least 10 ps of
 hold margin at its input ports, because flat timing reads a few picoseconds
 less than the partition alone.
 
+The top repairs hold from global routing on, one mode at a time. Hold is not
+repaired after the clock tree, because the clock wires were up to 80 ps slower
+once routed than in the placement estimate. Functional paths keep 10 ps over the
+8 ps uncertainty at global routing and on extracted wires, for what flat timing
+reads below the partitions' views at their pins. A shift link is one register's
+QN wired to its neighbour's SI, so its delay hardly moves between global routes
+and extracted wires, and it keeps 3 ps at global routing and 1 ps on extracted
+wires. The last stage does not rebuffer for the router's own edge limits on nets
+into the partitions, which sign-off does not ask for (run r09).
+
+Flat timing (``flow/signoff/flat_timing.tcl``) reads a copy of the kit's
+sequential Liberty in which the clock gates' CLK to GCLK arcs lose their
+``when`` condition on ENA and SE. With either held at 1 by case analysis (SE is
+``test_mode`` in scan shift), the timer passes no rising edge through the gate
+and times the registers behind it from the falling one. Only that condition is
+removed; no delay, check or other arc changes. The sign-off command's own timing
+reads the same kind of copy (its run folder's ``liberty/``), so its scan shift
+timing of the registers behind the bank clock gates is from the rising edge as
+well.
+
 Test
 ----
 
@@ -386,7 +444,21 @@ the way in and on the way out, so that the test ports meet their budget of 40%
 of the period in functional mode. Chains are stitched by location after the
 first global placement, and none ends on a synchroniser's first stage. The
 ``pwr_off_req`` register and the asynchronously cleared ready registers stay out
-of the chains.
+of the chains. Each table entry has its own clock gate and its flops lie among
+those of other entries, so most links join two gated subtrees, and most of the
+top's hold buffers pad scan links (run r09).
+
+Both resets enter through a reset synchroniser (``atc_reset_sync``), whose
+output is the raw reset while ``test_mode`` is high. Synthesis builds this bypass
+as one OA222 cell with the consensus term (the raw reset or the second stage),
+which does not change its function: with ``test_mode`` low the cell gives the
+second stage alone. The sign-off crossings check reads each pin of that cell as
+an independent input and takes about 1,400 registers as first stages of a reset
+synchroniser. That item stands open as a fault of the command, and
+``make reset-bypass`` checks the structure instead: it evaluates each bypass cell
+from its Liberty function, with every input traced back through buffers and
+inverters, and requires the output to follow the second stage for both values
+of the raw reset, and the raw resets to reach nothing but their synchronisers.
 
 RTL freeze
 ----------
