@@ -41,7 +41,7 @@ set_dont_touch [get_nets [[$clock_port getNet] getName]]
 # The skew bound keeps the builder from spending skew on timing, which the top's flat timing would
 # not see, and the clock gates stay single, as the RTL instantiates them.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_size 32 -sink_clustering_max_diameter 40 -max_skew 30 -no_gate_clones
+  -sink_clustering_size 32 -sink_clustering_max_diameter 40 {*}[tree_bounds 30]
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the tree's mean arrival once it exists, so the constraints are read again
@@ -67,14 +67,14 @@ set stage cts
 source flow/bank/report.tcl
 report_clock_skew > $build/cts.clock.rpt
 foreach corner {slow fast} {
-  report_clock_latency -scenes $corner >> $build/cts.clock.rpt
+  report_latency_at $corner $build/cts.clock.rpt
 }
 
 # Memory clock arrivals
 set report [open $build/cts.clock.rpt a]
 foreach pin [get_pins -of_objects [get_cells -filter is_memory] -filter is_clock] {
   foreach corner {slow fast} {
-    with_output_to_variable arrival {report_arrival -scene $corner -digits 1 $pin}
+    set arrival [arrival_at $corner $pin]
     regexp {\^\) r (\S+):(\S+)} $arrival -> early late
     puts $report "[get_full_name $pin] $corner: early $early late $late"
   }

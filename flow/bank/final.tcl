@@ -20,7 +20,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+extract_for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 set stage final
 source flow/bank/report.tcl
 source flow/bank/checks.tcl

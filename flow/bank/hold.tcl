@@ -22,5 +22,5 @@ routed_repair 12 $extraction
 write_db $build/hold.odb
 write_def $build/hold.def
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 report_worst_slack -min -digits 1

@@ -48,7 +48,7 @@ routed_repair 10 $extraction
 write_db $build/route.odb
 write_def $build/route.def
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set stage route
 source flow/bank/report.tcl
 source flow/bank/checks.tcl

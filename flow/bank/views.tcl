@@ -25,11 +25,11 @@ source flow/common/rc.tcl
 # A floorplan has no wires and an ideal clock, so its model serves only to plan the top.
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+  extract_for_timing -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $views/atc_bank_$corner.spef
 }
 
-write_timing_model -corner $corner -library_name atc_bank_$corner $views/atc_bank_$corner.lib
+write_block_model $corner atc_bank_$corner $views/atc_bank_$corner.lib
 
 # Abstract
 # Every layer up to M6 is blocked over the whole partition, since the top routes across it on M7

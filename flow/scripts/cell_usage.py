@@ -36,9 +36,9 @@ HOLD_GROUPS = ["boundary", "scan", "strip", "functional"]
 UNCLASSIFIED_LIMIT = 0.005
 
 # Names of the cells that layout commands insert (SOURCE TIMING in the DEF), each rule with what shows it
-# repair_timing -hold, and the hold passes of -setup and repair_routed_timing: RSZ-0032 in the stage logs
+# repair_timing -hold, the hold passes of setup repair and of the repair on extracted wires
 HOLD = re.compile(r"hold\d+$")
-# buffer_ports: numbered first in both place.def files, as many as RSZ-0027 and RSZ-0028 in place.log
+# buffer_ports: numbered first in both place.def files, as many as the buffers that place.log counts
 PORT_BUFFER = re.compile(r"(input|output)\d+$")
 INSERTED = [
     (HOLD, "hold"),
@@ -46,16 +46,18 @@ INSERTED = [
     (re.compile(r"clkbuf_\w+$"), "clock_tree"),
     # insert_buffer -buffer_name in flow/top/cts.tcl: the trunk, branch and tap buffers in the top's cts.def
     (re.compile(r"clock_(trunk|bank_branch|bank_tap)\d+$"), "clock_tree"),
+    # insert_buffer -buffer_name in flow/top/eco.tcl: the buffers ahead of early port registers' clock pins
+    (re.compile(r"port_clock\d+$"), "clock_tree"),
     (PORT_BUFFER, "port_buffers"),
     # repair_design: load_slew, max_length in place.def and cts.def; max_cap, wire in earlier top layouts
     (re.compile(r"(load_slew|max_length|max_cap|wire)\d+$"), "design_repair"),
-    # repair_timing -setup rebuilding logic (RSZ-9903): none in the bank's place.def, whose stage runs none
+    # repair_timing -setup rebuilding logic: none in the bank's place.def, whose stage runs none
     (re.compile(r"remap\d+$"), "setup_repair"),
 ]
 # rebuffer: global_placement -timing_driven (1,213 in the bank's place.def, no repair_timing) and repair_timing -setup
 REBUFFER = re.compile(r"rebuffer(\d+)$")
 DESIGN_REPAIR_NUMBER = re.compile(r"(?:load_slew|max_length|max_cap|wire)(\d+)$")
-# Tie copies of repair_design (RSZ-9912: 9 in the top's place.log, 55 in the bank's) take their load's name
+# Tie copies of repair_design (9 in the top's place.log, 55 in the bank's) take their load's name
 TIE_MASTER = re.compile(r"TIE(HI|LO)")
 # tapcell and filler_placement: TAP_TAPCELL_ROW_*, PHY_EDGE_ROW_* and FILLER_* in the DEFs
 PHYSICAL_MASTERS = [(re.compile("TAPCELL"), "taps"), (re.compile("FILLER"), "fill"), (re.compile("DECAP"), "decap")]

@@ -9,7 +9,7 @@ read_sdc flow/sdc/lyndhurst_atc.sdc
 source flow/common/rc.tcl
 set_dont_use $kit_dont_use
 # Every port keeps its own buffer, which sign-off asks for, through every repair
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Core clock trunk
@@ -84,11 +84,11 @@ assign_ndr -ndr clock_trunk -net $trunk_net
 # SLVT buffers keep the insertion short, and the skew bound stops the builder from spending skew on
 # timing, which the flat timing across both levels would not see. Long clock wires were up to 80 ps
 # slower once routed than in the estimate, so the builder is asked to keep its cells within 50 um of
-# each other, which it gives up where rows lie too far apart (CTS-0945). Only the roots take a
+# each other, which it gives up where rows lie too far apart. Only the roots take a
 # non-default rule: with the rule on every level, the global router dropped it from some 500 crowded
 # nets, unevenly.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -max_skew 40 -no_gate_clones -apply_ndr root_only -distance_between_buffers 50
+  {*}[tree_bounds 40] -apply_ndr root_only -distance_between_buffers 50
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the tree's mean arrival once it exists, so the constraints are read again

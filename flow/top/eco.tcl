@@ -15,7 +15,7 @@ source flow/top/modes.tcl
 read_mode func
 source flow/common/rc.tcl
 set_dont_use $kit_dont_use
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set_routing_layers -signal M2-M7 -clock M5-M7
 set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
 set block [ord::get_db_block]
@@ -111,7 +111,7 @@ set limit [expr {0.05 * $period}]
 # The mean differs by mode by a few picoseconds, and the timer reads arrivals about 2 ps apart from
 # sign-off's, so registers are brought to 8 ps inside the limit.
 set aim [expr {$limit - 8.0}]
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set pins [port_registers $block]
 if {[llength $pins] < 500} {
   error "eco: found only [llength $pins] port registers"
@@ -184,7 +184,7 @@ global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt 
 detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter 64 -verbose 0
 
 # Arrivals after the edits
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set after [arrivals $pins]
 set values [lmap entry $after {lindex $entry 1}]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -202,6 +202,6 @@ write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 
 read_mode free
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set stage final
 source flow/top/report.tcl

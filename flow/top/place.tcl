@@ -8,7 +8,7 @@ read_sdc flow/sdc/lyndhurst_atc.sdc
 source flow/common/rc.tcl
 set_dont_use $kit_dont_use
 # Every port keeps its own buffer, which sign-off asks for, through every repair
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # First placement, which only orders the chains

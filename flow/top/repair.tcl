@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 set_dont_use $kit_dont_use
 # Every port keeps its own buffer, which sign-off asks for, through every repair
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 source flow/top/boundary_nets.tcl
@@ -36,6 +36,6 @@ read_mode free
 write_db $build/repair.odb
 write_def $build/repair.def
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set stage repair
 source flow/top/report.tcl

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 set_dont_use $kit_dont_use
 # Every port keeps its own buffer, which sign-off asks for, through every repair
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Global route
@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 # speeds up the short paths too, which then cost thousands of hold buffers. Setup repair therefore
 # takes a few cells at a time, and the final stage closes the rest on extracted wires.
 source flow/top/boundary_nets.tcl
-repair_timing -setup -few_cells
+repair_failing_setup
 
 # Hold, one mode at a time
 # A shift link is a register's output wired to its neighbour's scan input, so its delay hardly moves
@@ -76,6 +76,6 @@ detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 0
 write_db $build/route.odb
 write_def $build/route.def
 
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+extract_for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 set stage route
 source flow/top/report.tcl

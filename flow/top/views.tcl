@@ -16,9 +16,9 @@ read_sdc flow/sdc/lyndhurst_atc.sdc
 set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+extract_for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $views/lyndhurst_atc_$corner.spef
-write_timing_model -corner $corner -library_name lyndhurst_atc_$corner $views/lyndhurst_atc_$corner.lib
+write_block_model $corner lyndhurst_atc_$corner $views/lyndhurst_atc_$corner.lib
 
 # Abstract
 # The top routes up to M7, so every layer up to M7 is blocked over the whole die; the pins are the
