@@ -156,26 +156,35 @@ each rail at points on the M9 straps under every pad
 (``signoff/lyndhurst_atc.sources.toml``), so the drops below hold only when
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
-:doc:`plan` (Power) derives it. The whole sign-off run of r07
-(``runs/r07_signoff.rst``) drew 206 mW from ``VDD_SW`` and 14 mW from
-``VDD_AON`` at the peak workload, about 15 mA for each ``VDD_SW`` bump, and
-gave these drops:
+:doc:`plan` (Power) derives it. The release's sign-off run (r13,
+``runs/r13_release_signoff.rst``) drew 221.2 mW at the peak workload, of which
+the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
+partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
+drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - net
-     - worst drop
-     - limit
-   * - top
-     - ``VDD_AON``, ``VDD_SW``, ``VSS``
-     - 1.71%, 1.42%, 1.59%
-     - 2.0%
-   * - partition
-     - ``VDD``, ``VSS`` (``VDD_SW`` at the top)
-     - 0.26%, 0.26%
-     - 0.4%
+   * - rail
+     - top
+     - partition
+     - through both levels
+     - at 1.25 times peak (limit 3%)
+   * - ``VDD_SW``
+     - 1.42%
+     - 0.26%
+     - 1.68%
+     - 2.10%
+   * - ``VDD_AON``
+     - 1.79%
+     - 
+     - 1.79%
+     - 2.24%
+   * - ``VSS``
+     - 1.60%
+     - 0.26%
+     - 1.86%
+     - 2.32%
 
 The chip's regulator switches ``VDD_SW`` and must follow the four-phase
 handshake on ``pwr_off_req`` and ``pwr_good``, with its timing on
@@ -275,8 +284,16 @@ the flow.
 Open items
 ----------
 
-* The top's last whole sign-off run (r07) judged the r06 layout, not the
-  released r08 one, so ``make handoff`` stops at its layout check. A hand-off
-  built with ``HANDOFF_ALLOW_OTHER_LAYOUT=1`` carries the top's timing and IR
-  reports of r06, and its manifest says so. The top's IR drop on r08 has not
-  been run.
+The block is not signed off. The partition's sign-off passes, and the top's
+passes every check but one (SIGNOFF OPEN in run r13).
+
+* The top's crossings check fails ``reset/rst_n`` by a fault of the check: it
+  reads each pin of the reset synchroniser's test bypass cell as its own input
+  and misses that the cell's output is the second stage alone while
+  ``test_mode`` is low. ``make reset-bypass`` checks that structure instead
+  (``runs/r12_reset_crossing.rst``).
+* The top's last global route leaves 77 tracks of overflow in the spine, and
+  detailed routing finishes clean (``runs/r10_top_congestion.rst``).
+* The top has about 12,000 hold buffers on scan links between gated clock
+  subtrees (``runs/r09_top_hold_buffers.rst``); they cost area and leakage, not
+  timing.

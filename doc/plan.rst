@@ -298,12 +298,12 @@ Sizes
      - 34,000 (first estimate 17,000)
      - 34,356
      - 48,348
-     - 61,777
+     - 61,798
    * - block
      - about 177,000, 24 macros
      - 153,596
      - 181,244
-     - 225,433
+     - 225,454
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB

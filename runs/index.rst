@@ -149,10 +149,82 @@ The records below the table give the cause and the fix.
      - 0
      - 60,587
      - 9,429
+   * - r09
+     - top
+     - global route, final (trials of hold repair)
+     - +2.8 (best kept)
+     - 0
+     - +9.0
+     - 51
+     - 0
+     - 59,568
+     - 9,275
+   * - r10
+     - top
+     - global route (trials against overflow)
+     - 
+     - 
+     - 
+     - 1,004 to 11
+     - 0
+     - 
+     -  
+   * - r11
+     - bank
+     - final, rooted clock tree
+     - +36.1
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 20,457
+     - 3,263
+   * - r12
+     - top
+     - crossings check only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r13
+     - bank
+     - sign-off of the release build
+     - +38.5 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 20,457
+     - 3,263
+   * - r13
+     - top
+     - global route
+     - -31.6
+     - -96.0
+     - +5.1
+     - 77
+     - 
+     - 58,158
+     - 9,159
+   * - r13
+     - top
+     - ECO and fill; sign-off of the release build
+     - +13.5 (sign-off)
+     - 0
+     - +8.4
+     - 77
+     - 0
+     - 61,798
+     - 9,451
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
 :doc:`r05_top_first_route`, :doc:`r06_top_rebuild`, :doc:`r07_signoff`,
-:doc:`r08_top_head_layout`.
+:doc:`r08_top_head_layout`, :doc:`r09_top_hold_buffers`,
+:doc:`r10_top_congestion`, :doc:`r11_bank_clock_tree`, :doc:`r12_reset_crossing`,
+:doc:`r13_release_signoff`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.
