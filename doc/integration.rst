@@ -221,12 +221,12 @@ Clocks
 ------
 
 ``clk`` enters on the north edge 3 um from the north-east corner, where the
-clock generator should sit. A trunk runs down the east strip to the spine and
+clock generator should sit. A trunk runs down the east margin to the spine and
 along it to the eight partition clock gates and the top's registers. The flat
-timing check on the r08 layout (``runs/r08_top_head_layout.rst``, ``make
-flat-timing clock-tree``) measured the late arrival from the ``clk`` pin at
-every register and memory of both levels. The limits are 595 ps of insertion
-and 100 ps of skew.
+timing check of the release run (r13, ``make flat-timing clock-tree``) measured
+the late arrival from the ``clk`` pin at every register and memory of both
+levels. The limits are 595 ps of insertion and 100 ps of skew, and the slow
+corner is within 10 ps and 1 ps of them.
 
 .. list-table::
    :header-rows: 1
@@ -236,13 +236,13 @@ and 100 ps of skew.
      - partition registers
      - skew
    * - SS
-     - 472 to 552 ps
-     - 488 to 529 ps
-     - 80 ps
+     - 486 to 585 ps
+     - 498 to 541 ps
+     - 99 ps
    * - FF
-     - 308 to 365 ps
-     - 318 to 350 ps
-     - 57 ps
+     - 317 to 393 ps
+     - 324 to 361 ps
+     - 76 ps
 
 The chip's clock tree should take the ``clk`` pin as a sink with this
 insertion. The port budgets count from the mean clock arrival at the block's
@@ -294,6 +294,6 @@ passes every check but one (SIGNOFF OPEN in run r13).
   (``runs/r12_reset_crossing.rst``).
 * The top's last global route leaves 77 tracks of overflow in the spine, and
   detailed routing finishes clean (``runs/r10_top_congestion.rst``).
-* The top has about 12,000 hold buffers on scan links between gated clock
+* The top has 11,697 hold buffers on scan links between gated clock
   subtrees (``runs/r09_top_hold_buffers.rst``); they cost area and leakage, not
   timing.

@@ -6,15 +6,35 @@ atc_bank,bench_hit_latency_cycles,8
 atc_bank,bench_lookups_per_cycle,4
 atc_bank,bench_own_answer_latency_cycles,9
 atc_bank,bench_stream_lookups_per_cycle,1
-atc_bank,cell_area_um2,3279.67
+atc_bank,cell_area_um2,3263.25
 atc_bank,core_area_um2,10539.6
 atc_bank,die_area_um2,10988.4
 atc_bank,excepted_endpoints,0
 atc_bank,exceptions,4
-atc_bank,hold_slack_ns,0.013434
+atc_bank,hold_slack_ns,0.01276
 atc_bank,period_ns,0.941
-atc_bank,power_mw,25.7654
-atc_bank,setup_slack_ns,0.054334
+atc_bank,power_mw,25.8147
+atc_bank,setup_slack_ns,0.03845
 atc_bank,synth_cells,14905
 atc_bank,timed_endpoints,20628
-atc_bank,wire_length_um,156074
+atc_bank,wire_length_um,157508
+lyndhurst_atc,bench_busy_bank_port_responses_per_16_cycles,3
+lyndhurst_atc,bench_busy_bank_responses_per_17_cycles,16
+lyndhurst_atc,bench_fills_per_cycle,1
+lyndhurst_atc,bench_hit_latency_cycles,8
+lyndhurst_atc,bench_lookups_per_cycle,4
+lyndhurst_atc,bench_own_answer_latency_cycles,9
+lyndhurst_atc,bench_stream_lookups_per_cycle,1
+lyndhurst_atc,cell_area_um2,9450.81
+lyndhurst_atc,core_area_um2,120246
+lyndhurst_atc,die_area_um2,121834
+lyndhurst_atc,excepted_endpoints,8482
+lyndhurst_atc,exceptions,11
+lyndhurst_atc,hold_slack_ns,0.008395
+lyndhurst_atc,max_delays_ns,0.941
+lyndhurst_atc,period_ns,0.941
+lyndhurst_atc,power_mw,221.182
+lyndhurst_atc,setup_slack_ns,0.013535
+lyndhurst_atc,synth_cells,34356
+lyndhurst_atc,timed_endpoints,76652
+lyndhurst_atc,wire_length_um,934683
