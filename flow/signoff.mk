@@ -81,7 +81,8 @@ ir-rails-refuse:
 	@$(call expect_failure,python3 flow/signoff/ir_rails.py --top tests/cases/ir_rails_bad/top.json \
 	  --partition tests/cases/ir_rails_bad/partition.json --limit-pct $(IR_LIMIT_PCT),ir_rails,VDD_SW drops)
 
-own-checks: flat-timing clock-tree slvt-share start-utilization upf-check reset-bypass route-overflow ir-rails
+OWN_CHECK_TARGETS := clock-tree slvt-share start-utilization upf-check reset-bypass route-overflow ir-rails
+own-checks: flat-timing $(OWN_CHECK_TARGETS)
 
 # Each own check must refuse a bad input, for the reason given: a small case of its own, or for
 # flat timing a setup uncertainty of 400 ps, which no path of the core clock meets
@@ -134,6 +135,9 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BAN
 SIGNOFF_RECORD ?=
 BANK_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8
+# Flat timing and the worst paths run their single-thread sessions side by side
+CHECK_JOBS ?= 4
+PARALLEL_CHECKS := flat-timing worst-paths
 signoff:
 	rm -rf $(BANK) $(TOP) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(OWN_CHECKS)
 	mkdir -p $(OWN_CHECKS)
@@ -147,8 +151,9 @@ signoff:
 	$(SIGNOFF) run signoff/lyndhurst_atc.toml $(SIGNOFF_RECORD) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) \
 	  > $(OWN_CHECKS)/signoff_lyndhurst_atc.log 2>&1 || failed="$$failed lyndhurst_atc"; \
 	tail -n 1 $(OWN_CHECKS)/signoff_lyndhurst_atc.log; \
-	for target in own-checks flat-timing-refuse worst-paths-refuse $(SIGNOFF_SIM_TARGETS) $(SIGNOFF_REPORT_TARGETS); do \
-	  $(SIGNOFF_MAKE) -k $$target || failed="$$failed $$target"; \
+	for target in flat-timing $(OWN_CHECK_TARGETS) flat-timing-refuse worst-paths-refuse $(SIGNOFF_SIM_TARGETS) $(SIGNOFF_REPORT_TARGETS); do \
+	  jobs=1; case " $(PARALLEL_CHECKS) " in *" $$target "*) jobs=$(CHECK_JOBS);; esac; \
+	  $(SIGNOFF_MAKE) -k -j $$jobs $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
