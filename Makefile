@@ -18,7 +18,6 @@ include flow/bank.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/upf.mk
-include flow/reset_bypass.mk
 include flow/handoff.mk
 include flow/worst_paths.mk
 include flow/reports.mk

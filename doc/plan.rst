@@ -449,16 +449,18 @@ those of other entries, so most links join two gated subtrees, and most of the
 top's hold buffers pad scan links (run r09).
 
 Both resets enter through a reset synchroniser (``atc_reset_sync``), whose
-output is the raw reset while ``test_mode`` is high. Synthesis builds this bypass
-as one OA222 cell with the consensus term (the raw reset or the second stage),
-which does not change its function: with ``test_mode`` low the cell gives the
-second stage alone. The sign-off crossings check reads each pin of that cell as
-an independent input and takes about 1,400 registers as first stages of a reset
-synchroniser. That item stands open as a fault of the command, and
-``make reset-bypass`` checks the structure instead: it evaluates each bypass cell
-from its Liberty function, with every input traced back through buffers and
-inverters, and requires the output to follow the second stage for both values
-of the raw reset, and the raw resets to reach nothing but their synchronisers.
+output is the raw reset while ``test_mode`` is high. The bypass is two kit cells
+behind the wrapper ``atc_reset_mux``, an AO22 and the inverter of its select,
+kept through synthesis and layout as the clock gates are. With ``test_mode`` low
+the raw reset stops at the AO22's first AND pair, so it reaches only the
+synchroniser's clear pins and the crossings check sees two clean synchronisers.
+When synthesis was left to build the mux, it chose an OA222 with the consensus
+term (the raw reset or the second stage), which has the same function but lets
+the raw reset reach about 1,400 synchronously reset registers through one pin in
+every mode, and the crossings check failed on it (run r12). The AO22 has no
+consensus term, so a change of ``test_mode`` can pulse the reset low. That is
+harmless, because ``test_mode`` changes only while the tester sets up, with
+every register about to be loaded by shift.
 
 RTL freeze
 ----------
@@ -467,4 +469,11 @@ The RTL is frozen at commit 053a48f, after the top's placed timing was closed
 in it and both levels passed their testbench, coverage and mutants. A later
 RTL change needs a reason from a sign-off report, a review finding or a failing
 test, and is made as an ECO with its patch in ``eco/``.
+
+One change was made after the freeze in the RTL itself, ahead of release 1.1,
+because it changes the structure that sign-off judges rather than a function:
+the reset synchronisers' test bypass became the kept cells described above, so
+that the crossings check could pass on ``rst_n`` and ``presetn``. The whole
+testbench, coverage and mutants were run again on it, and the synthesized top
+was proved equivalent to the changed RTL.
 

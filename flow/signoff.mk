@@ -81,7 +81,7 @@ ir-rails-refuse:
 	@$(call expect_failure,python3 flow/signoff/ir_rails.py --top tests/cases/ir_rails_bad/top.json \
 	  --partition tests/cases/ir_rails_bad/partition.json --limit-pct $(IR_LIMIT_PCT),ir_rails,VDD_SW drops)
 
-OWN_CHECK_TARGETS := clock-tree slvt-share start-utilization upf-check reset-bypass route-overflow ir-rails
+OWN_CHECK_TARGETS := clock-tree slvt-share start-utilization upf-check route-overflow ir-rails
 own-checks: flat-timing $(OWN_CHECK_TARGETS)
 
 # Each own check must refuse a bad input, for the reason given: a small case of its own, or for
@@ -115,8 +115,8 @@ flat-timing-refuse:
 	  FLAT_UNCERTAINTY="8 400",flat_timing,setup misses)
 
 CI_TARGETS += own-checks-refuse
-own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse reset-bypass-refuse \
-  route-overflow-refuse ir-rails-refuse
+own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse route-overflow-refuse \
+  ir-rails-refuse
 
 # Simulation checks of the final netlists, each from its own make file under tests/
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tests/scan/*.mk tests/xprop/*.mk tests/power_sim/*.mk))

@@ -20,6 +20,11 @@ module atc_reset_sync (
   end
 
   // Scan controls the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  atc_reset_mux u_bypass (
+    .test_mode(test_mode),
+    .pin_rst_n(rst_in_n),
+    .sync_rst_n(stage2),
+    .rst_n(rst_out_n)
+  );
 
 endmodule

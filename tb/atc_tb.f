@@ -15,6 +15,7 @@ rtl/atc_maint_seq.sv
 rtl/atc_miss_arb.sv
 rtl/atc_pwr_ctrl.sv
 rtl/atc_req_port.sv
+rtl/atc_reset_mux.sv
 rtl/atc_reset_sync.sv
 rtl/atc_result_buf.sv
 rtl/atc_rr_arbiter.sv
@@ -26,7 +27,9 @@ rtl/atc_sync.sv
 rtl/atc_walk_bitmap.sv
 rtl/lyndhurst_atc.sv
 tb/models/AND2x2_ASAP7_75t_R.sv
+tb/models/AO22x1_ASAP7_75t_R.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/INVx1_ASAP7_75t_R.sv
 tb/models/fakeram7_64x256.sv
 tb/models/fakeram_256x128.sv
 tb/atc_ref_model.sv

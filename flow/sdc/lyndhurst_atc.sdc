@@ -133,10 +133,11 @@ set asynchronous_inputs [get_ports {rst_n presetn pwr_good}]
 set_max_delay 941 -ignore_clock_latency -from $asynchronous_inputs
 # No hold check on an asynchronous input
 set_false_path -hold -from $asynchronous_inputs
-if {$mode ne "scan_shift"} {
-  # A reset's assertion passes its synchronizer's clear to the synchronous resets, and the reset is
-  # held for its minimum length of 16 clk or 4 pclk cycles, so those registers take it edges later.
-  # The bound above stays on the synchronizers' own reset pins, which are no D pins.
+if {$mode ne "scan_shift" && [info exists ::env(FLOW_TEST_FREE)]} {
+  # With the test controls free, each reset pin also reaches the synchronous resets through its
+  # synchronizer's test bypass. That path serves only test mode, in which the tester sets the resets
+  # long before the edges that take them, as it sets test_mode. With test_mode low the pins reach no
+  # D pin, and the bound above stays on the synchronizers' own reset pins.
   set_false_path -setup -from [get_ports {rst_n presetn}] \
     -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"]
 }

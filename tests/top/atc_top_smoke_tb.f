@@ -2,6 +2,7 @@ rtl/atc_pkg.sv
 rtl/atc_clock_gate.sv
 rtl/atc_iso_clamp.sv
 rtl/atc_sync.sv
+rtl/atc_reset_mux.sv
 rtl/atc_reset_sync.sv
 rtl/atc_rr_arbiter.sv
 rtl/atc_sram_256x128.sv
@@ -26,7 +27,9 @@ rtl/atc_pwr_ctrl.sv
 rtl/atc_apb_regs.sv
 rtl/lyndhurst_atc.sv
 tb/models/AND2x2_ASAP7_75t_R.sv
+tb/models/AO22x1_ASAP7_75t_R.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/INVx1_ASAP7_75t_R.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram7_64x256.sv
 tests/top/atc_top_smoke_tb.sv
