@@ -29,6 +29,7 @@ set_reset_inputs $::env(SYNTH_RESET)
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design $top
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_R || ref_name == INVx1_ASAP7_75t_R"]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
