@@ -43,7 +43,12 @@ lib = { slow = "$bank_views/atc_bank_slow.lib", typical = "$bank_views/atc_bank_
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chains are stitched after the first global placement"
+reason = "the top's own chains are stitched after the first global placement, with lock-up latches between clock gates"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches on the scan links between two clock gates' subtrees, open while the launching flop's clock is low, so that shift needs no hold buffers against the skew between the subtrees"
 
 [[allow]]
 what = "unread_input"

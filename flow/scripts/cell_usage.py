@@ -16,6 +16,7 @@ PURPOSES = [
     ("placement_repair", "repair in timing-driven placement"),
     ("design_repair", "slew, capacitance and fanout repair"),
     ("port_buffers", "port buffers"),
+    ("scan_lockup", "scan lock-up latches"),
     ("tie_cells", "tie cells"),
     ("hold_functional", "hold buffers, functional endpoints"),
     ("hold_boundary", "hold buffers, boundary endpoints"),
@@ -40,6 +41,7 @@ UNCLASSIFIED_LIMIT = 0.005
 HOLD = re.compile(r"hold\d+$")
 # buffer_ports: numbered first in both place.def files, as many as the buffers that place.log counts
 PORT_BUFFER = re.compile(r"(input|output)\d+$")
+LOCKUP = re.compile(r"scan_lockup_\d+$")
 INSERTED = [
     (HOLD, "hold"),
     # clock_tree_synthesis: clkbuf_0_clk, clkbuf_leaf_*, clkbuf_1_0__f_* in both levels' cts.def
@@ -49,6 +51,8 @@ INSERTED = [
     # insert_buffer -buffer_name in flow/top/eco.tcl: the buffers ahead of early port registers' clock pins
     (re.compile(r"port_clock\d+$"), "clock_tree"),
     (PORT_BUFFER, "port_buffers"),
+    # the top's scan stitch (flow/top/scan_stitch.tcl): a latch on each link between two clock gates
+    (LOCKUP, "scan_lockup"),
     # repair_design: load_slew, max_length in place.def and cts.def; max_cap, wire in earlier top layouts
     (re.compile(r"(load_slew|max_length|max_cap|wire)\d+$"), "design_repair"),
     # repair_timing -setup rebuilding logic: none in the bank's place.def, whose stage runs none
@@ -392,6 +396,8 @@ def classify(design, masters, partition_masters, strips, earlier):
             return None
         if pin in SCAN_PINS:
             return "scan", "scan enable" if pin == "SE" else "scan input"
+        if LOCKUP.match(inst):
+            return "scan", "lock-up latch"
         kind = "clock gate enable" if gate else "register D" if pin == "D" else "register " + pin
         return ("strip" if in_strip(inst) else "functional"), kind
 
@@ -456,7 +462,7 @@ def classify(design, masters, partition_masters, strips, earlier):
         elif named == "hold":
             purpose, kind = hold_endpoints(name)
             holds[name] = (kind, hold_driver(name))
-        elif named in ("clock_tree", "port_buffers"):
+        elif named in ("clock_tree", "port_buffers", "scan_lockup"):
             purpose = named
         # A repair that takes out a port's buffer puts its own there (539 rebuffers at ports in the top's final.def)
         elif name in ports and source == "TIMING":
@@ -479,21 +485,28 @@ def classify(design, masters, partition_masters, strips, earlier):
             purpose = "logic"
         purposes[name] = purpose
 
-    # Scan links: a register's output to the next register's SI, through buffers only
+    # Scan links: a register's output to the next register's SI, through buffers and a lock-up latch
     links = Counter()
     for name, pins in netlist.pins.items():
         if "SI" not in pins or not netlist.master(name)["sequential"]:
             continue
         net = pins["SI"]
         padded = 0
+        latched = False
         driver = netlist.driver.get(net, (None, None))[0]
-        while driver is not None and netlist.master(driver)["buffer"]:
+        while driver is not None and (netlist.master(driver)["buffer"] or LOCKUP.match(driver) and not latched):
             padded += bool(HOLD.match(driver))
-            net = netlist.pins[driver].get(netlist.master(driver)["inputs"][0])
+            latched |= bool(LOCKUP.match(driver))
+            net = netlist.pins[driver].get("D" if LOCKUP.match(driver) else netlist.master(driver)["inputs"][0])
             driver = netlist.driver.get(net, (None, None))[0]
         if driver is None or not netlist.master(driver)["sequential"]:
             continue
-        leaves = "one clock net" if netlist.pins[driver].get("CLK") == pins.get("CLK") else "two clock nets"
+        if latched:
+            leaves = "a lock-up latch"
+        elif netlist.pins[driver].get("CLK") == pins.get("CLK"):
+            leaves = "one clock net"
+        else:
+            leaves = "two clock nets"
         links[("links", leaves)] += 1
         if padded:
             links[("padded links", leaves)] += 1
@@ -517,7 +530,8 @@ def count_stages(designs, masters, partition_masters, use_strips):
         stage["new"] = []
         for name, purpose in purposes.items():
             if name not in (previous["purposes"] if previous else ()):
-                if previous is None and design.components[name][1] != "TIMING" and purpose != "unclassified":
+                made = design.components[name][1] == "TIMING" or purpose in ("unclassified", "scan_lockup")
+                if previous is None and not made:
                     continue
                 stage["inserted"][purpose] += 1
                 if purpose not in LISTED_KEYS:
@@ -608,7 +622,8 @@ def write_report(stages, report_path, csv_path, command):
     else:
         lines.append("Strips were not asked for at this level.")
 
-    lines += ["", "Scan links from a register to the next one's SI, by whether both registers hang on one clock net"]
+    lines += ["", "Scan links from a register to the next one's SI, by whether both registers hang on one clock net"
+              " or a lock-up latch joins them"]
     kinds = ["links", "padded links", "hold buffers on them"]
     keys = sorted({key for stage in stages for key in stage["links"]}, key=lambda key: (key[1], kinds.index(key[0])))
     rows = [[f"{kind}, {leaves}"] + [f"{stage['links'][(kind, leaves)]:,}" for stage in stages]
