@@ -87,6 +87,12 @@ assign_ndr -ndr clock_trunk -net $trunk_net
 # each other, which it gives up where rows lie too far apart. Only the roots take a
 # non-default rule: with the rule on every level, the global router dropped it from some 500 crowded
 # nets, unevenly.
+# The builder balances on estimates, and without the extraction rules these gave long clock wires
+# about half the delay that they extract to (18 to 23 ps against 29 to 42 ps on a 360 um net below a
+# slot table's gate in run r13). The slot tables' gates, whose registers spread over 230 to 400 um,
+# have the most wire below them, and their registers came up to 50 ps late. The tree is therefore
+# built, and this stage repaired, on estimates that follow the extraction rules.
+estimate_from_rules $kit_dir/rcx_patterns.rules
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   {*}[tree_bounds 40] -apply_ndr root_only -distance_between_buffers 50
 set_propagated_clock [all_clocks]
@@ -96,12 +102,49 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/lyndhurst_atc.sdc
 estimate_parasitics -placement
 
+# Clock gates behind input ports
+# An input's budget counts from the registers' mean arrival, but a clock gate takes its enable
+# ahead of its own registers (150 ps and more for the gates of deep subtrees), and the gate's setup
+# is near 70 ps at the slow corner. Gates whose enable comes from an input port (fill_valid,
+# inv_valid, miss_ready) therefore missed by up to 15 ps once their registers came in at the mean.
+# The south inputs' wires were up to 90 ps slower once routed than here, so slack alone does not
+# find them. Each such gate whose clock comes over 100 ps before the mean gets its clock through a
+# buffer of its own beside it, which moved the gate and its registers 25 to 45 ps later once routed.
+set register_arrivals [lmap pin [all_registers -edge_triggered -clock [get_clocks clk] -clock_pins] {
+  get_property $pin arrival_max_rise
+}]
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set late_gates {}
+foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
+  set path [lindex [find_timing_paths -to $enable -path_delay max -sort_by_slack] 0]
+  if {$path eq ""} continue
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set gate [get_cells -of_objects $enable]
+  set clock_arrival [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] arrival_max_rise]
+  if {[get_ports -quiet $start] ne "" && $slack < 100.0 && $clock_arrival < $mean_arrival - 100.0} {
+    lappend late_gates [list $gate $start $slack $clock_arrival]
+  }
+}
+foreach entry $late_gates {
+  lassign $entry gate start slack clock_arrival
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] -buffer_name gate_clock -net_name gate_clock]
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "cts: %s enabled from %s with %.1f ps, clock at %.1f ps against a mean of %.1f, through %s" \
+    [get_full_name $gate] $start $slack $clock_arrival $mean_arrival [$buffer getName]]
+}
+estimate_parasitics -placement
+
 # Repair
 # Hold waits for the global routes: the clock wires, which set most hold slack here, were up to 80 ps
 # slower once routed than in this estimate, so buffers chosen now would be guesses.
+# Setup is repaired to 10 ps here, since routing and the hold padding take about that much back:
+# repaired to 0 ps, the top missed by 2 ps in sign-off.
 source flow/top/boundary_nets.tcl
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 global_connect
