@@ -50,8 +50,8 @@ INSERTED = [
     (re.compile(r"clock_(trunk|bank_branch|bank_tap)\d+$"), "clock_tree"),
     # insert_buffer -buffer_name in flow/top/eco.tcl: the buffers ahead of early port registers' clock pins
     (re.compile(r"port_clock\d+$"), "clock_tree"),
-    # insert_buffer -buffer_name in flow/top/cts.tcl: the buffers ahead of input-enabled clock gates' clock pins
-    (re.compile(r"gate_clock\d+$"), "clock_tree"),
+    # insert_buffer -buffer_name in flow/top/cts.tcl and eco.tcl: input-enabled clock gates' subtrees and the buffers ahead of them
+    (re.compile(r"gate_(clock|root|leaf)\d+$"), "clock_tree"),
     (PORT_BUFFER, "port_buffers"),
     # the top's scan stitch (flow/top/scan_stitch.tcl): a latch on each link between two clock gates
     (LOCKUP, "scan_lockup"),

@@ -102,40 +102,106 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/lyndhurst_atc.sdc
 estimate_parasitics -placement
 
-# Clock gates behind input ports
-# An input's budget counts from the registers' mean arrival, but a clock gate takes its enable
-# ahead of its own registers (150 ps and more for the gates of deep subtrees), and the gate's setup
-# is near 70 ps at the slow corner. Gates whose enable comes from an input port (fill_valid,
-# inv_valid, miss_ready) therefore missed by up to 15 ps once their registers came in at the mean.
-# The south inputs' wires were up to 90 ps slower once routed than here, so slack alone does not
-# find them. Each such gate whose clock comes over 100 ps before the mean gets its clock through a
-# buffer of its own beside it, which moved the gate and its registers 25 to 45 ps later once routed.
-set register_arrivals [lmap pin [all_registers -edge_triggered -clock [get_clocks clk] -clock_pins] {
-  get_property $pin arrival_max_rise
-}]
-set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set late_gates {}
+# Clock gates enabled from input ports
+# An input's budget counts from the registers' mean arrival, but a clock gate takes its clock as far
+# ahead of its registers as its subtree is deep, and the south inputs cross a row of partitions to
+# reach their gates. Below such gates the builder hung three levels (up to 180 ps below the miss
+# arbiter's output gate), and they missed setup by up to 65 ps, 40 ps more or less from one
+# placement to the next. Each such gate's subtree is therefore rebuilt as one level of leaf buffers
+# over groups of neighbouring registers behind one strong buffer, and the delay that this saves
+# moves ahead of the gate, so that its registers keep their arrival and the gate takes its clock
+# that much later. A BUFx2 there adds about 28.5 ps at SS. Bringing the registers to the mean
+# instead left the miss arbiter's output gate 45 ps short, and the gate alone without the strong
+# buffer could not drive its leaves.
+proc gate_subtree {gate} {
+  set buffers {}
+  set sinks {}
+  set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend buffers $cell
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set leaf_size 16
+set delay_step 28.5
+set input_gates {}
 foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
-  set path [lindex [find_timing_paths -to $enable -path_delay max -sort_by_slack] 0]
-  if {$path eq ""} continue
-  set slack [get_property $path slack]
-  set start [get_full_name [get_property $path startpoint]]
-  set gate [get_cells -of_objects $enable]
-  set clock_arrival [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] arrival_max_rise]
-  if {[get_ports -quiet $start] ne "" && $slack < 100.0 && $clock_arrival < $mean_arrival - 100.0} {
-    lappend late_gates [list $gate $start $slack $clock_arrival]
+  set path [lindex [find_timing_paths -to $enable -path_delay max] 0]
+  if {$path ne "" && [get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+    lappend input_gates [get_cells -of_objects $enable]
   }
 }
-foreach entry $late_gates {
-  lassign $entry gate start slack clock_arrival
+set block [ord::get_db_block]
+foreach gate $input_gates {
+  lassign [gate_subtree $gate] buffers sinks
+  set before [mean_arrival $sinks]
+  set gate_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+
+  # Registers straight onto the gate, and the builder's buffers out
+  set places {}
+  foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $gate_net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend places [list $x $y $pin]
+  }
+  set outputs {}
+  foreach cell $buffers {
+    set inst [sta::sta_to_db_inst $cell]
+    lappend outputs [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+  }
+  foreach net $outputs {
+    if {$net ne "NULL" && $net ne $gate_net && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Leaf buffers over columns of neighbouring registers
+  set ordered [lsort -integer -index 0 $places]
+  set groups [expr {int(ceil([llength $ordered] / double($leaf_size)))}]
+  set per_group [expr {int(ceil([llength $ordered] / double($groups)))}]
+  for {set first 0} {$first < [llength $ordered]} {incr first $per_group} {
+    set group [lrange $ordered $first [expr {$first + $per_group - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / double([llength $group]) / $microns}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $microns}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap entry $group {lindex $entry 2}] \
+      -location [list $x $y] -buffer_name gate_leaf -net_name gate_leaf
+  }
+  # One strong buffer beside the gate drives the leaves, since the gate's own cell is the smallest
   lassign [[sta::sta_to_db_inst $gate] getLocation] x y
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
-    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] -buffer_name gate_clock -net_name gate_clock]
-  set_dont_touch [get_cells [$buffer getName]]
-  puts [format "cts: %s enabled from %s with %.1f ps, clock at %.1f ps against a mean of %.1f, through %s" \
-    [get_full_name $gate] $start $slack $clock_arrival $mean_arrival [$buffer getName]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$gate_net getName] -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+    -buffer_name gate_root -net_name gate_root
+  estimate_parasitics -placement
+  set after [mean_arrival $sinks]
+
+  # The saved delay ahead of the gate
+  set count [expr {max(0, int(floor(($before - $after) / $delay_step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] -buffer_name gate_clock -net_name gate_clock
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s, %d registers from %d buffers onto %d leaves, %.1f ps earlier, %d buffers ahead, now %+.1f ps" \
+    [get_full_name $gate] [llength $sinks] [llength $buffers] $groups [expr {$before - $after}] $count \
+    [expr {[mean_arrival $sinks] - $before}]]
 }
-estimate_parasitics -placement
 
 # Repair
 # Hold waits for the global routes: the clock wires, which set most hold slack here, were up to 80 ps

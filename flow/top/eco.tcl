@@ -1,4 +1,5 @@
-# Top ECO on the routed database: port registers whose clock comes early, then fill
+# Top ECO on the routed database: clock gates enabled from inputs, port registers whose clock comes
+# early, then fill
 # Sign-off holds every port register's clock within 5% of the period of their mean arrival at the
 # slow corner. The tree builder balances all of the top's registers together, and a few ready
 # registers beside the north pins came up to 47.4 ps early in func and banks_off (run r13). Each
@@ -138,12 +139,116 @@ foreach entry $timed {
   }
 }
 
+# Clock gates enabled from input ports
+# An input's budget counts from the registers' mean arrival, while a clock gate takes its clock as
+# far ahead of its registers as its subtree is deep (about 180 ps for the miss arbiter's output
+# gate), so the gates that an input enables are the top's tightest setup checks. Their slack moved
+# by some 40 ps from one placement to the next (runs r14 and r15). A gate still short of 10 ps on the
+# routed wires, in func or in banks_off, whose mean is later, gets buffers ahead of its clock pin.
+# The buffers also delay the gate's registers, so each is taken only while no register below the
+# gate comes later than the latest register of the top, or for a port register later than the
+# port budget's bound, and while the registers' own paths keep their setup and hold slack.
+proc clock_sinks {gate} {
+  set sinks {}
+  set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+set gate_aim 10.0
+set buffer_delay 20.0
+set buffer_delay_most 30.0
+set gate_slack [dict create]
+foreach mode {func banks_off} {
+  read_mode $mode
+  foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
+    set path [lindex [find_timing_paths -to $enable -path_delay max] 0]
+    if {$path eq "" || [get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} continue
+    set slack [get_property $path slack]
+    set gate [get_cells -of_objects $enable]
+    if {![dict exists $gate_slack $gate] || $slack < [dict get $gate_slack $gate]} {
+      dict set gate_slack $gate $slack
+    }
+  }
+}
+read_mode func
+
+set register_latest [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == CLK"] {
+  get_property $pin arrival_max_rise
+}]]
+set port_pins [dict create]
+foreach entry $timed {
+  dict set port_pins [get_full_name [lindex $entry 0]] 1
+}
+set gate_buffers {}
+set delayed [dict create]
+dict for {gate slack} $gate_slack {
+  if {$slack >= $gate_aim} continue
+  set needed [expr {int(ceil(($gate_aim - $slack) / $buffer_delay))}]
+  set room $needed
+  set names {}
+  foreach clock_pin [clock_sinks $gate] {
+    set cell [get_cells -of_objects $clock_pin]
+    set name [get_full_name $clock_pin]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set bound [expr {[dict exists $port_pins $name] ? $mean + $aim : $register_latest}]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+    set launch [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    set capture [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_min}]]
+    set room [expr {min($room, int(($bound - $arrival) / $buffer_delay_most), int(($launch - 5.0) / $buffer_delay_most),
+      int(($capture - 5.0) / $buffer_delay_most))}]
+    lappend names $name
+  }
+  puts [format "eco: clock gate %s short of %.1f ps by %.1f ps, %d buffer(s) needed, room for %d" \
+    [get_full_name $gate] $gate_aim [expr {$gate_aim - $slack}] $needed [expr {max($room, 0)}]]
+  if {$room > 0} {
+    lappend gate_buffers [list $gate $room]
+    foreach name $names {
+      dict set delayed $name 1
+    }
+  }
+}
+
+# Port registers below a delayed gate move with it
+set kept {}
+foreach entry $early {
+  if {![dict exists $delayed [get_full_name [lindex $entry 0]]]} {
+    lappend kept $entry
+  }
+}
+set early $kept
+
 # Edits
 # One BUFx2 in RVT delays a lone clock pin by about 20 ps at the slow corner; a register short by
 # more gets two.
 global_route -start_incremental
 set new_cells {}
 set changed_nets {}
+foreach entry $gate_buffers {
+  lassign $entry gate count
+  set inst [sta::sta_to_db_inst $gate]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend changed_nets [[[$inst findITerm CLK] getNet] getName]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name gate_clock -net_name gate_clock]
+    lappend new_cells [$block findInst [get_full_name $buffer]]
+    lappend changed_nets [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+puts "eco: [llength $gate_buffers] clock gates delayed"
 foreach entry $early {
   lassign $entry pin short
   set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]

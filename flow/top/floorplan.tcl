@@ -7,9 +7,6 @@ set ::env(FLOW_TEST_FREE) 1
 read_sdc flow/sdc/lyndhurst_atc.sdc
 source flow/common/rc.tcl
 
-# Reset synchronisers' test bypass, kept as synthesis left it
-set_dont_touch [get_cells *u_reset_sync.u_bypass.*]
-
 # Die and core
 source $build/floorplan_numbers.tcl
 set core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]

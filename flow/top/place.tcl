@@ -19,6 +19,11 @@ source flow/top/scan_stitch.tcl
 # Port buffers
 # The scan outputs are buffered once the chains end on them.
 buffer_ports -inputs -outputs
+
+# Reset synchronisers' test bypass, kept as synthesis left it from here on
+# Marked before buffer_ports, the bypass cells kept rst_n and presetn from getting their port buffers.
+set_dont_touch [get_cells *u_reset_sync.u_bypass.*]
+
 source flow/top/rows.tcl
 source flow/top/port_buffers.tcl
 
