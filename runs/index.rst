@@ -219,12 +219,43 @@ The records below the table give the cause and the fix.
      - 0
      - 61,798
      - 9,451
+   * - r14
+     - top
+     - scan chains by clock gate; sign-off slack only
+     - +5.1 (sign-off)
+     - 0
+     - +8.0
+     - 23
+     - 0
+     - 49,746
+     - 8,417
+   * - r15
+     - top
+     - clock tree on r13's placement; sign-off slack and clocks only
+     - +8.2 (sign-off)
+     - 0
+     - +9.1
+     - 112
+     - 0
+     - 60,183
+     - 9,248
+   * - r16
+     - top
+     - spine grid, global route of the final build
+     - -131.7
+     - -13,643.7
+     - +3.0
+     - 24
+     - 
+     - 57,732
+     - 8,993
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
 :doc:`r05_top_first_route`, :doc:`r06_top_rebuild`, :doc:`r07_signoff`,
 :doc:`r08_top_head_layout`, :doc:`r09_top_hold_buffers`,
 :doc:`r10_top_congestion`, :doc:`r11_bank_clock_tree`, :doc:`r12_reset_crossing`,
-:doc:`r13_release_signoff`.
+:doc:`r13_release_signoff`, :doc:`r14_top_scan_by_gate`,
+:doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.

@@ -183,7 +183,29 @@ Worst paths of each family (``make worst-paths``, flat, extracted parasitics):
      - +38.4 / +24.6
 
 The tightest paths of the whole top are not in these families: the flat setup
-of +13.5 ps in ``banks_off`` and the flat hold of +8.4 ps at FF.
+of +13.5 ps in ``banks_off`` and the flat hold of +8.4 ps at FF. Both were read
+later from this run's flat timing reports.
+
+The setup path starts at the input ``req0_valid`` and ends at the D pin of
+``g_port[0].u_req_port.req_ready``, a port register. It has 12 stages: the
+port buffer and a repeater, the request port's accept logic (an AND2 with a
+16 fF load and 107 ps of slew, a repeater, INV, AO221, OR5, INV, AO32), and two
+hold buffers that the zero minimum input delay asked for (52 ps). The input
+delay of 380 ps counts from the registers' mean clock arrival, and the capture
+register's clock comes 79 ps before that reference at SS with its derate
+(461.7 against 540.7 ps). The same path has +29.9 ps in ``func``. The only
+difference is the reference: in ``banks_off`` the partitions' 41,960 registers
+are stopped, so the mean is taken over the top's registers alone, whose tree
+arrives later on average than the partitions' (540.7 against 524.3 ps), and the
+input arrives 16.3 ps later against the same capture clock.
+
+The hold path is a scan link from ``g_port[0].u_slot_table.g_slot[14].stored[31]``
+(QN) straight to the SI pin of ``g_slot[10].stored[28]``, one stage with no
+buffer. The two flops hang on different entries' clock gates, and the capture
+clock comes 54.7 ps after the launch at FF (371.5 against 316.8 ps), less
+32.9 ps of common-path pessimism. Hold repair left it with +8.4 ps. The same
+check holds in every mode, since SI keeps its timing check with scan enable
+low. It is the hold cost that run r14 removes with lock-up latches.
 
 Not run or not passed
 ---------------------
