@@ -38,6 +38,7 @@
    "rtl/atc_miss_arb.sv",
    "rtl/atc_pwr_ctrl.sv",
    "rtl/atc_req_port.sv",
+   "rtl/atc_reset_mux.sv",
    "rtl/atc_reset_sync.sv",
    "rtl/atc_result_buf.sv",
    "rtl/atc_rr_arbiter.sv",
