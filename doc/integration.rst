@@ -156,8 +156,8 @@ each rail at points on the M9 straps under every pad
 (``signoff/lyndhurst_atc.sources.toml``), so the drops below hold only when
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
-:doc:`plan` (Power) derives it. The release's sign-off run (r13,
-``runs/r13_release_signoff.rst``) drew 221.2 mW at the peak workload, of which
+:doc:`plan` (Power) derives it. The release's sign-off run (r17,
+``runs/r17_release_1_1.rst``) drew 220.6 mW at the peak workload, of which
 the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
 partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
 drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
@@ -176,10 +176,10 @@ drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
      - 1.68%
      - 2.10%
    * - ``VDD_AON``
-     - 1.79%
+     - 1.63%
      - 
-     - 1.79%
-     - 2.24%
+     - 1.63%
+     - 2.04%
    * - ``VSS``
      - 1.60%
      - 0.26%
@@ -223,10 +223,10 @@ Clocks
 ``clk`` enters on the north edge 3 um from the north-east corner, where the
 clock generator should sit. A trunk runs down the east margin to the spine and
 along it to the eight partition clock gates and the top's registers. The flat
-timing check of the release run (r13, ``make flat-timing clock-tree``) measured
+timing check of the release run (r17, ``make flat-timing clock-tree``) measured
 the late arrival from the ``clk`` pin at every register and memory of both
-levels. The limits are 595 ps of insertion and 100 ps of skew, and the slow
-corner is within 10 ps and 1 ps of them.
+levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
+33 ps, and the skew at the slow corner is 2.7 ps over its limit (open).
 
 .. list-table::
    :header-rows: 1
@@ -236,17 +236,17 @@ corner is within 10 ps and 1 ps of them.
      - partition registers
      - skew
    * - SS
-     - 486 to 585 ps
-     - 498 to 541 ps
-     - 99 ps
+     - 460 to 562 ps
+     - 489 to 528 ps
+     - 103 ps
    * - FF
-     - 317 to 393 ps
-     - 324 to 361 ps
-     - 76 ps
+     - 296 to 380 ps
+     - 318 to 350 ps
+     - 84 ps
 
 The chip's clock tree should take the ``clk`` pin as a sink with this
 insertion. The port budgets count from the mean clock arrival at the block's
-registers, about 510 ps after ``clk`` at SS, and not from the ``clk`` pin. For
+registers, about 508 ps after ``clk`` at SS, and not from the ``clk`` pin. For
 example, the input budget of 380 ps on ``req0_va`` lets the data reach the pin
 up to 380 ps after the clock edge reaches the reference register, which is
 about 890 ps after the edge at ``clk`` at SS. The SDC names the reference
@@ -279,21 +279,25 @@ and holds ``pwr_off_req`` low, so the rail stays on during test. The chains
 shift in the ``scan_shift`` mode as :doc:`interface` (Test) gives. The scan
 flops (``SDFHx1``) have only an inverted output, so the data inverts at each
 link of a chain, and the pattern generator must use the chain order written by
-the flow.
+the flow. The top's chains pass lock-up latches (``scan_lockup_N``) where they
+leave one clock gate's subtree for another. A latch is transparent while its
+clock is low and adds no shift cycle.
 
 Open items
 ----------
 
 The block is not signed off. The partition's sign-off passes, and the top's
-passes every check but one (SIGNOFF OPEN in run r13).
+fails one check and has one open item (SIGNOFF FAIL in run r17).
 
-* The top's crossings check fails ``reset/rst_n`` by a fault of the check: it
-  reads each pin of the reset synchroniser's test bypass cell as its own input
-  and misses that the cell's output is the second stage alone while
-  ``test_mode`` is low. ``make reset-bypass`` checks that structure instead
-  (``runs/r12_reset_crossing.rst``).
-* The top's last global route leaves 77 tracks of overflow in the spine, and
-  detailed routing finishes clean (``runs/r10_top_congestion.rst``).
-* The top has 11,697 hold buffers on scan links between gated clock
-  subtrees (``runs/r09_top_hold_buffers.rst``); they cost area and leakage, not
-  timing.
+* The clock slew on 10 of the top's register pins is 91.5 ps at TT against
+  60 ps, on one leaf below the invalidation gate that reaches registers both in
+  the south strip and in the spine (``runs/r17_release_1_1.rst``).
+* The clock-gating check from ``miss_ready`` to the miss arbiter's output gate
+  misses by 20.6 ps at SS, so ``miss_ready`` must reach the pin sooner than its
+  470 ps budget allows until this is mended (``runs/r15_top_clock_balance.rst``,
+  ``runs/r17_release_1_1.rst``).
+* Clock skew over both levels is 102.7 ps at SS against 100 ps.
+* The top's last global route leaves 26 tracks of overflow, and detailed
+  routing finishes clean (``runs/r16_spine_grid.rst``).
+* The UPF check stops at its depth bound on four partitions' clamp controls,
+  which read ``test_mode`` through a chain of 33 buffers.

@@ -281,7 +281,7 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table:: Cells of the release build (run r13)
+.. list-table:: Cells of the release build (run r17)
    :header-rows: 1
 
    * - level
@@ -296,14 +296,14 @@ Sizes
      - 20,457
    * - top
      - 34,000 (first estimate 17,000)
-     - 34,356
-     - 48,348
-     - 61,798
+     - 34,462
+     - 48,969
+     - 49,921
    * - block
      - about 177,000, 24 macros
-     - 153,596
-     - 181,244
-     - 225,454
+     - 153,702
+     - 181,865
+     - 213,577
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
@@ -312,13 +312,16 @@ buffers about 5,600. The plan's count of the tables had suggested 23,000 to
 32,000, so the planned size was corrected to 34,000 cells, and the size check
 allows 1.5 times that at synthesis. The queue depth of 8 brings the partition
 nearest its estimate of 20,000 cells (runs r01 and r02). The block as placed is
-2.4% over the requirement's 177,000.
+2.7% over the requirement's 177,000.
 
 Placement adds the port buffers and the repeaters on the long nets across the
 spine (about 10,000 in the top), and the clock tree and hold repair add the
-rest. Most of the top's routed cells beyond placement are hold buffers on scan
-links (run r09), and 3,291 of the partition's are hold buffers, mostly on its
-input paths and memory pins. ``make cell-usage-top`` and ``make cell-usage-bank``
+rest. Until release 1.0 most of the top's routed cells beyond placement were
+hold buffers on scan links (11,697 in run r13); with the chains stitched by
+clock gate there are 136 of them and 178 lock-up latches (run r17), and the
+top's other 2,023 hold buffers pad functional paths and the strips. 3,291 of
+the partition's cells are hold buffers, mostly on its input paths and memory
+pins. ``make cell-usage-top`` and ``make cell-usage-bank``
 count each stage's cells by purpose.
 
 Floorplan
@@ -380,6 +383,14 @@ the top's final netlist and DEF: each partition output reaches only buffers
 before its clamp, each clamp's control comes from its strategy's register, and
 no clamp or top cell lies in ``PD_BANKS`` or on ``VDD_SW``.
 
+In the top, the spine keeps only every fourth M5 strap and every second M6
+pair, 10.8 um apart, while the strips keep the full pattern. Each M5 strap
+stands on a V2 to V4 stack at every rail of its net, whose M4 pad takes an
+east-west track, and the spine carries nearly all of the top's east-west wires.
+Routed again without the stacks, r13's spine left 3 tracks of overflow in place
+of 37. The spine lies under the ``VDD_AON`` bumps, and its worst drop rose from
+3.5 to 7.0 mV, under the north strip's 12.7 mV (run r16).
+
 Inside the partition, M5 straps of 0.12 um every 2.7 um and M6 straps of
 0.288 um every 5.4 um end in the M6 supply pins. The worst point is under the
 64x256 macro, which takes about 11 mA through its M4 rails and the M5 to M6 vias,
@@ -405,6 +416,27 @@ a patch of 23 to 33 um. The memories stay sinks of the tree builder, which gives
 each 25 fF clock pin a leaf of its own balanced with the registers; hung on the
 register tree afterwards they came 10 to 20 ps late. The partition's registers
 measured a mean arrival of 158 ps at SS with 15 ps of skew in sign-off.
+
+The top's tree is built on wire estimates that follow the extraction rules.
+With the tool's default estimate, the long clock nets below the slot tables'
+gates, whose 85 registers each lie over 230 to 400 um of the spine, were priced
+at about half their extracted delay, and those registers came up to 100 ps
+after the rest once routed (run r15).
+
+A clock gate whose enable starts at an input port is the top's tightest setup
+check. The input's budget counts from the registers' mean arrival, and the gate
+takes its clock ahead of its registers by the depth of its subtree. The clock
+stage therefore rebuilds the subtree of each such gate (the four request data
+gates, the two fill gates, the invalidation gate and the miss arbiter's three)
+as one strong buffer beside the gate over leaf buffers of at most 16
+neighbouring registers, and puts the delay that this saves ahead of the gate as
+BUFx2 cells of about 28.5 ps each. The registers keep their arrival and the gate
+takes its clock that much later. The miss arbiter's output gate is still
+20 ps short, because its registers drive the miss outputs with little slack of
+their own, so its clock cannot come later. The leaves group registers by x
+alone, and below the invalidation gate one leaf reached registers both in the
+south strip and in the spine, whose clock slew failed the 60 ps limit at TT
+(run r17). The leaves must keep the strips' registers apart from the spine's.
 
 Boundary timing
 ---------------
@@ -441,12 +473,21 @@ Test
 Each partition has four scan chains and the top four of its own, one set per
 clock. The 32 partition chains pass a stage register at the top's west edge on
 the way in and on the way out, so that the test ports meet their budget of 40%
-of the period in functional mode. Chains are stitched by location after the
-first global placement, and none ends on a synchroniser's first stage. The
-``pwr_off_req`` register and the asynchronously cleared ready registers stay out
-of the chains. Each table entry has its own clock gate and its flops lie among
-those of other entries, so most links join two gated subtrees, and most of the
-top's hold buffers pad scan links (run r09).
+of the period in functional mode. Chains are stitched after the first global
+placement, and none ends on a synchroniser's first stage. The ``pwr_off_req``
+register and the asynchronously cleared ready registers stay out of the chains.
+
+Each table entry has its own clock gate and its flops lie among those of other
+entries. Stitched by location alone, four links in five joined two gated
+subtrees, whose leaves differ by up to 46 ps at FF, and hold repair padded them
+with 11,697 buffers (runs r09 and r13). The top's chains now take each gate's
+flops as one group, the ungated flops in 40 um tiles, and order each group by
+location. Each link that leaves one clock net for another passes a lock-up latch
+(``DLLx1``, named ``scan_lockup_N``) on the launching flop's clock, which is
+transparent while that clock is low, so the next flop takes the bit half a
+period after its launch whatever the skew between the two subtrees. About 180
+latches replace the buffers (run r14). A latch passes its bit within the same
+cycle, so the chains keep their length in shift cycles.
 
 Both resets enter through a reset synchroniser (``atc_reset_sync``), whose
 output is the raw reset while ``test_mode`` is high. The bypass is two kit cells

@@ -249,6 +249,36 @@ The records below the table give the cause and the fix.
      - 
      - 57,732
      - 8,993
+   * - r17
+     - bank
+     - sign-off of release 1.1
+     - +38.5 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 20,457
+     - 3,263
+   * - r17
+     - top
+     - global route
+     - -42.0
+     - -47.4
+     - +9.5
+     - 26
+     - 
+     - 49,894
+     - 8,531
+   * - r17
+     - top
+     - ECO and fill; sign-off of release 1.1
+     - -20.6 (sign-off)
+     - -20.6
+     - +7.0
+     - 26
+     - 0
+     - 49,921
+     - 8,533
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -256,6 +286,7 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r08_top_head_layout`, :doc:`r09_top_hold_buffers`,
 :doc:`r10_top_congestion`, :doc:`r11_bank_clock_tree`, :doc:`r12_reset_crossing`,
 :doc:`r13_release_signoff`, :doc:`r14_top_scan_by_gate`,
-:doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`.
+:doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`,
+:doc:`r17_release_1_1`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.
