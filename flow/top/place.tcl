@@ -11,8 +11,12 @@ set_dont_use $kit_dont_use
 keep_port_buffers
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# First placement, which only orders the chains
+# The miss port's output stage, fixed beside its pins
 source $build/floorplan_numbers.tcl
+source flow/top/rows.tcl
+source flow/top/port_stage.tcl
+
+# First placement, which only orders the chains
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 source flow/top/scan_stitch.tcl
 
@@ -24,11 +28,15 @@ buffer_ports -inputs -outputs
 # Marked before buffer_ports, the bypass cells kept rst_n and presetn from getting their port buffers.
 set_dont_touch [get_cells *u_reset_sync.u_bypass.*]
 
-source flow/top/rows.tcl
 source flow/top/port_buffers.tcl
 
 # Placement
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# The spine holds some 30% of cell area. At a target density of 0.6 the placer packed the mux logic
+# of the slot tables and the dispatchers into hubs whose east-west wiring overflowed the global
+# route by a track here and there; at 0.5 a trial build's first global route counted 635 tracks over
+# after placement against 1,804, and its setup after the ECO read 29.7 ps against 14.3 ps.
+global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+source flow/top/test_tree.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
