@@ -138,6 +138,7 @@ proc mean_arrival {pins} {
 }
 
 set leaf_size 16
+set leaf_span [expr {round(40.0 * $microns)}]
 set delay_step 28.5
 set input_gates {}
 foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
@@ -147,9 +148,25 @@ foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -fil
   }
 }
 set block [ord::get_db_block]
+set spine_low [expr {round([lindex $spine 1] * $microns)}]
+set spine_high [expr {round([lindex $spine 3] * $microns)}]
+proc band_of {y} {
+  if {$y < $::spine_low} {
+    return south
+  } elseif {$y >= $::spine_high} {
+    return north
+  }
+  return spine
+}
 foreach gate $input_gates {
   lassign [gate_subtree $gate] buffers sinks
   set before [mean_arrival $sinks]
+  set band_pins [dict create]
+  foreach pin $sinks {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    dict lappend band_pins [band_of $y] $pin
+  }
+  set band_before [dict map {band pins} $band_pins {mean_arrival $pins}]
   set gate_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
 
   # Registers straight onto the gate, and the builder's buffers out
@@ -173,16 +190,58 @@ foreach gate $input_gates {
     }
   }
 
-  # Leaf buffers over columns of neighbouring registers
-  set ordered [lsort -integer -index 0 $places]
-  set groups [expr {int(ceil([llength $ordered] / double($leaf_size)))}]
-  set per_group [expr {int(ceil([llength $ordered] / double($groups)))}]
-  for {set first 0} {$first < [llength $ordered]} {incr first $per_group} {
-    set group [lrange $ordered $first [expr {$first + $per_group - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / double([llength $group]) / $microns}]
-    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $microns}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap entry $group {lindex $entry 2}] \
-      -location [list $x $y] -buffer_name gate_leaf -net_name gate_leaf
+  # Leaf buffers over columns of neighbouring registers, in each band apart
+  # A leaf never takes registers of both a strip and the spine: grouped by x alone, one leaf below
+  # the invalidation gate reached from the south strip to the spine across the row of partitions,
+  # and its clock slew was 91.5 ps at TT against 60 in run r17.
+  # Where a gate's registers lie in more than one band, each band gets a strong buffer of its own in
+  # its middle, which drives that band's leaves: hung straight on the gate's root with the near
+  # band's leaves, the strip's leaves ended a net of some 70 fF, and their registers came 60 ps after
+  # the mean arrival at FF (the wire) while they were 60 ps early at SS. Each band's buffer also
+  # takes the delay that its band lacks, below.
+  set bands [dict create]
+  foreach place $places {
+    dict lappend bands [band_of [lindex $place 1]] $place
+  }
+  set groups 0
+  set band_roots 0
+  set band_heads [dict create]
+  dict for {band_name band} $bands {
+    # A leaf also ends where its registers would span more than 40 um: the strips' registers lie in
+    # clusters along the edge, and a leaf of 16 that spanned 155 um of the south strip had 60.6 ps of
+    # clock slew at TT (a trial build).
+    set leaves {}
+    set ordered [lsort -integer -index 0 $band]
+    set band_groups [expr {int(ceil([llength $ordered] / double($leaf_size)))}]
+    set per_group [expr {int(ceil([llength $ordered] / double($band_groups)))}]
+    set band_leaves {}
+    set group {}
+    foreach entry $ordered {
+      if {[llength $group] == $per_group || ([llength $group] && [lindex $entry 0] - [lindex $group 0 0] > $leaf_span)} {
+        lappend band_leaves $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend band_leaves $group
+    foreach group $band_leaves {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / double([llength $group]) / $microns}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $microns}]
+      set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap entry $group {lindex $entry 2}] \
+        -location [list $x $y] -buffer_name gate_leaf -net_name gate_leaf]
+      lappend leaves [list $x $y [get_pins [$leaf getName]/A]]
+      incr groups
+    }
+    if {[dict size $bands] > 1 && [llength $leaves] > 1} {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $leaves {lindex $entry 0}]] / double([llength $leaves])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $leaves {lindex $entry 1}]] / double([llength $leaves])}]
+      set band_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap entry $leaves {lindex $entry 2}] \
+        -location [list $x $y] -buffer_name gate_band -net_name gate_band]
+      dict set band_heads $band_name [list $x $y [get_pins [$band_root getName]/A]]
+      incr band_roots
+    } elseif {[dict size $bands] > 1} {
+      dict set band_heads $band_name [lindex $leaves 0]
+    }
   }
   # One strong buffer beside the gate drives the leaves, since the gate's own cell is the smallest
   lassign [[sta::sta_to_db_inst $gate] getLocation] x y
@@ -191,16 +250,35 @@ foreach gate $input_gates {
   estimate_parasitics -placement
   set after [mean_arrival $sinks]
 
-  # The saved delay ahead of the gate
-  set count [expr {max(0, int(floor(($before - $after) / $delay_step)))}]
+  # The saved delay ahead of the gate, by the band that saved least, so that no band comes later than
+  # the builder had it, and ahead of each band's buffer by what that band still lacks: the builder
+  # had balanced every register to one arrival, and the bands' wires differ. Set by the gate's own
+  # band alone, the far bands came up to 73 ps late, and set by the band that saved least alone, the
+  # near band stayed up to 50 ps early (trial builds).
+  set saved [tcl::mathfunc::min {*}[dict values [dict map {band pins} $band_pins {
+    expr {[dict get $band_before $band] - [mean_arrival $pins]}
+  }]]]
+  set count [expr {max(0, int(round($saved / $delay_step)))}]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
       -location [list [expr {$x / $microns}] [expr {$y / $microns}]] -buffer_name gate_clock -net_name gate_clock
   }
   estimate_parasitics -placement
-  puts [format "cts: %s, %d registers from %d buffers onto %d leaves, %.1f ps earlier, %d buffers ahead, now %+.1f ps" \
-    [get_full_name $gate] [llength $sinks] [llength $buffers] $groups [expr {$before - $after}] $count \
-    [expr {[mean_arrival $sinks] - $before}]]
+  set band_report {}
+  dict for {band_name head} $band_heads {
+    lassign $head head_x head_y head_pin
+    set band_count [expr {max(0, int(round(([dict get $band_before $band_name] - [mean_arrival [dict get $band_pins $band_name]]) / $delay_step)))}]
+    for {set index 0} {$index < $band_count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $head_pin] \
+        -location [list $head_x $head_y] -buffer_name gate_band_clock -net_name gate_band_clock
+    }
+    estimate_parasitics -placement
+    lappend band_report [format "%s band %d ahead, %+.1f ps" $band_name $band_count \
+      [expr {[mean_arrival [dict get $band_pins $band_name]] - [dict get $band_before $band_name]}]]
+  }
+  puts [format "cts: %s, %d registers from %d buffers onto %d leaves and %d band buffers, %.1f ps earlier, %d buffers ahead, now %+.1f ps%s" \
+    [get_full_name $gate] [llength $sinks] [llength $buffers] $groups $band_roots [expr {$before - $after}] $count \
+    [expr {[mean_arrival $sinks] - $before}] [expr {[llength $band_report] ? "; [join $band_report {; }]" : ""}]]
 }
 
 # Repair
