@@ -109,17 +109,25 @@ proc arrivals {pins} {
 
 set period 941.0
 set limit [expr {0.05 * $period}]
-# The mean differs by mode by a few picoseconds, and the timer reads arrivals about 2 ps apart from
-# sign-off's, so registers are brought to 8 ps inside the limit.
-set aim [expr {$limit - 8.0}]
+# The mean is taken in func and in banks_off, whose mean came 4 ps later in sign-off, and the later
+# one counts. Sign-off's own extraction read the strips' registers up to 14 ps earlier against the
+# mean than these sessions do (trial builds after run r17, where registers that this stage had
+# brought to 38.8 ps from the mean stood 47.4 ps from it in sign-off), so registers are brought to
+# 20 ps inside the limit.
+set aim [expr {$limit - 20.0}]
 extract_for_timing {*}$extraction
 set pins [port_registers $block]
 if {[llength $pins] < 500} {
   error "eco: found only [llength $pins] port registers"
 }
-set timed [arrivals $pins]
-set mean [expr {[tcl::mathop::+ {*}[lmap entry $timed {lindex $entry 1}]] / [llength $timed]}]
-puts [format "eco: %d port registers of clk, mean arrival %.1f ps at SS" [llength $timed] $mean]
+set means {}
+foreach mode {banks_off func} {
+  read_mode $mode
+  set timed [arrivals $pins]
+  lappend means [expr {[tcl::mathop::+ {*}[lmap entry $timed {lindex $entry 1}]] / [llength $timed]}]
+}
+set mean [tcl::mathfunc::max {*}$means]
+puts [format "eco: %d port registers of clk, mean arrival %.1f ps at SS (banks_off %.1f, func %.1f)" [llength $timed] $mean {*}$means]
 
 set early {}
 foreach entry $timed {
@@ -133,7 +141,16 @@ foreach entry $timed {
         [get_full_name $pin] [expr {$mean - $arrival}] $launch_slack]
       continue
     }
-    lappend early [list $pin [expr {$mean - $aim - $arrival}]]
+    # and takes hold slack from the paths that it captures, about 12 ps at FF for each buffer
+    set short [expr {$mean - $aim - $arrival}]
+    set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && lib_pin_name != CLK"]
+    set capture_slack [tcl::mathfunc::min {*}[lmap input $inputs {get_property $input slack_min}]]
+    if {$capture_slack < 5.0 + 12.0 * ($short > 18.0 ? 2 : 1)} {
+      puts [format "eco: %s arrives %.1f ps before the mean, but its inputs have only %.1f ps of hold" \
+        [get_full_name $pin] [expr {$mean - $arrival}] $capture_slack]
+      continue
+    }
+    lappend early [list $pin $short]
   } elseif {$arrival > $mean + $limit} {
     puts [format "eco: %s arrives %.1f ps after the mean, which no added cell can mend" [get_full_name $pin] [expr {$arrival - $mean}]]
   }
@@ -229,12 +246,96 @@ foreach entry $early {
 }
 set early $kept
 
+# Hold buffers that cost setup
+# Hold is repaired on global routes, whose clock wires read slower than the extracted ones, so some
+# hold buffers are more than their endpoints need once routed. Where such a buffer lies on a path
+# that is short of setup at SS in func or banks_off, it goes, as long as every path through it keeps
+# the functional hold margin at FF in every mode with the buffers taken before it. In a trial build
+# after run r17 an input of a request port reached its register through five hold buffers, with
+# 31 ps of hold slack at FF and a setup miss of 1.7 ps in sign-off. The aim of 25 ps leaves room for
+# the 12 ps by which sign-off read such paths below this session.
+set setup_aim 25.0
+set hold_keep 10.0
+set hold_slack [dict create]
+set short_paths [dict create]
+foreach mode {func banks_off scan_shift} {
+  read_mode $mode
+  foreach cell [get_cells -quiet hold*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set slack [get_property $output slack_min]
+    set name [get_full_name $cell]
+    if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
+      dict set hold_slack $name $slack
+    }
+  }
+  if {$mode ne "scan_shift"} {
+    # Each endpoint once, by its worst path in either mode
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_aim -group_path_count 200 -endpoint_path_count 1] {
+      set endpoint [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $short_paths $endpoint] || $slack < [lindex [dict get $short_paths $endpoint] 0]} {
+        dict set short_paths $endpoint [list $slack [[$path_end path] pins] $endpoint]
+      }
+    }
+  }
+}
+set short_paths [dict values $short_paths]
+read_mode func
+# Port registers that come early get a later clock below, which mends their setup and takes their hold
+set delayed_registers [dict create]
+foreach entry $early {
+  dict set delayed_registers [get_full_name [get_cells -of_objects [lindex $entry 0]]] 1
+}
+set hold_removed {}
+set hold_nets {}
+foreach entry [lsort -real -index 0 $short_paths] {
+  lassign $entry slack path_pins endpoint
+  if {[dict exists $delayed_registers [get_full_name [get_cells -of_objects [lindex $path_pins end]]]]} continue
+  set needed [expr {$setup_aim - $slack}]
+  set taken_fast 0.0
+  set saved 0.0
+  set path_removed {}
+  foreach pin [lreverse $path_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$saved >= $needed || ![dict exists $hold_slack $name] || [get_property $pin direction] ne "output"} continue
+    if {[lsearch -exact $hold_removed $name] >= 0} {
+      continue
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set fast [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set slow [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    if {[dict get $hold_slack $name] - $taken_fast - $fast < $hold_keep} continue
+    set taken_fast [expr {$taken_fast + $fast}]
+    set saved [expr {$saved + $slow}]
+    lappend hold_removed $name
+    lappend path_removed $fast
+    set db_cell [sta::sta_to_db_inst $cell]
+    lappend hold_nets [[[$db_cell findITerm A] getNet] getName] [[[$db_cell findITerm Y] getNet] getName]
+  }
+  # Every hold buffer left on this path has that much less hold slack for later paths
+  if {$saved > 0} {
+    foreach pin $path_pins {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $hold_slack $name]} {
+        dict set hold_slack $name [expr {[dict get $hold_slack $name] - $taken_fast}]
+      }
+    }
+    puts [format "eco: a path to %s short of %.1f ps by %.1f ps: %.1f ps of hold buffers out" $endpoint $setup_aim $needed $saved]
+  }
+}
+
 # Edits
 # One BUFx2 in RVT delays a lone clock pin by about 20 ps at the slow corner; a register short by
 # more gets two.
 global_route -start_incremental
 set new_cells {}
 set changed_nets {}
+if {[llength $hold_removed]} {
+  remove_buffers {*}$hold_removed
+  lappend changed_nets {*}$hold_nets
+}
+puts "eco: [llength $hold_removed] hold buffers removed"
 foreach entry $gate_buffers {
   lassign $entry gate count
   set inst [sta::sta_to_db_inst $gate]
@@ -285,7 +386,7 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_connect
-global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
 detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter 64 -verbose 0
 
 # Arrivals after the edits

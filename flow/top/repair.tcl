@@ -25,10 +25,15 @@ source flow/top/boundary_nets.tcl
 set extraction [list -ext_model_file $kit_dir/rcx_patterns.rules]
 source flow/top/modes.tcl
 set scan_inputs [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"]
-read_mode func
-set_false_path -hold -to $scan_inputs
-routed_repair 10 $extraction 0
-unset_path_exceptions -hold -to $scan_inputs
+# Setup is repaired in func and in banks_off, whose mean clock arrival, taken over the top's
+# registers alone, is the later one, so that its input paths are the tighter; both aim 10 ps over,
+# since sign-off read setup up to 12 ps below these sessions in trial builds after run r17.
+foreach mode {func banks_off} {
+  read_mode $mode
+  set_false_path -hold -to $scan_inputs
+  routed_repair 10 $extraction 0 10
+  unset_path_exceptions -hold -to $scan_inputs
+}
 read_mode scan_shift
 routed_repair 1 $extraction 0
 read_mode free

@@ -17,13 +17,19 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # The spine's east-west wiring is the crowded part, on M2, M4 and M6. M2 keeps room for the cells'
 # own pin access, and M3 and M5 for the vias that reach M2 and M4. M4, M6 and M7 hold no pins, and
 # detailed routing cleared the r08 layout with no violation where global routing had counted 1,004
-# tracks of overflow at a fifth of each layer held back, so they keep a tenth.
-set_global_routing_layer_adjustment M2 0.3
+# tracks of overflow at a fifth of each layer held back. Run r17, with a tenth held back on those
+# layers and 30% on M2, still counted 26 tracks over, one track in each of 25 gcells, every one with
+# free tracks, and detailed routing then finished with no violation. Those gcells lie in the columns
+# of the spine's M5 straps, 10.8 um apart, whose via stacks down to the rails take an M4 track at
+# every rail (see pdn.tcl). M4, M6 and M7 now keep a twentieth, and M2, at the spine's 30% or so of
+# cell area, a fifth. The route stops on any overflow that leaves no free track, and
+# make route-overflow fails on any other.
+set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.1
-global_route -congestion_report_file $build/route.congestion.rpt -allow_congestion
+set_global_routing_layer_adjustment M6-M7 0.05
+global_route -congestion_report_file $build/route.congestion.rpt
 estimate_parasitics -global_routing
 # Setup reads worse on global routes than on the extracted wires to come, and a full resize here
 # speeds up the short paths too, which then cost thousands of hold buffers. Setup repair therefore
@@ -54,7 +60,7 @@ global_route -start_incremental
 # The router writes no report when nothing overflows, so the last global route's report starts
 # empty and an empty one means no overflow.
 file delete -force $build/route.congestion.rpt
-global_route -end_incremental -congestion_report_file $build/route.congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
 if {![file exists $build/route.congestion.rpt]} {
   close [open $build/route.congestion.rpt w]
 }
