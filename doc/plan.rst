@@ -352,6 +352,11 @@ fixed in the row next to its pin, since buffers left to the placer drifted up
 to 26 um along the north strip and their wires overflowed its top row (run
 r10). The top's M7 straps repeat the partitions' M7 pattern, so that a net
 crossing a partition on a free M7 track finds that track free in the strip.
+The spine holds some 30% of cell area, and the placer aims at a density of 0.5
+there, which spreads the mux logic of the slot tables and dispatchers; at 0.6
+it packed them into hubs whose east-west wiring overflowed. Global routing
+holds back 20% of M2 for the cells' pin access, 15% of M3 and M5 for the vias
+to M2 and M4, and 5% of M4, M6 and M7, which hold no pins (run r18).
 
 Power
 -----
@@ -389,7 +394,18 @@ stands on a V2 to V4 stack at every rail of its net, whose M4 pad takes an
 east-west track, and the spine carries nearly all of the top's east-west wires.
 Routed again without the stacks, r13's spine left 3 tracks of overflow in place
 of 37. The spine lies under the ``VDD_AON`` bumps, and its worst drop rose from
-3.5 to 7.0 mV, under the north strip's 12.7 mV (run r16).
+3.5 to 7.0 mV, under the north strip's 12.7 mV (run r16). The columns of the
+remaining straps, 10.8 um apart, are still where the top's last global route
+ends a track short in a few gcells (run r18).
+
+``test_mode`` reaches some 30 pins over the whole die: the partitions' test
+inputs, the clamp controls, the bank clock gates' test enables and the reset
+synchronisers' bypass. It runs from its port buffer on the west edge along a
+line of repeaters in the spine's middle, one every 60 um, each driving the
+sinks of its stretch and the next repeater, so that no sink lies more than nine
+cells from the port. Left to placement's repair, it became one chain of 33
+buffers through the sinks, beyond the UPF check's bound of 32 cells on a clamp
+control (run r17).
 
 Inside the partition, M5 straps of 0.12 um every 2.7 um and M6 straps of
 0.288 um every 5.4 um end in the M6 supply pins. The worst point is under the
@@ -429,14 +445,23 @@ takes its clock ahead of its registers by the depth of its subtree. The clock
 stage therefore rebuilds the subtree of each such gate (the four request data
 gates, the two fill gates, the invalidation gate and the miss arbiter's three)
 as one strong buffer beside the gate over leaf buffers of at most 16
-neighbouring registers, and puts the delay that this saves ahead of the gate as
-BUFx2 cells of about 28.5 ps each. The registers keep their arrival and the gate
-takes its clock that much later. The miss arbiter's output gate is still
-20 ps short, because its registers drive the miss outputs with little slack of
-their own, so its clock cannot come later. The leaves group registers by x
-alone, and below the invalidation gate one leaf reached registers both in the
-south strip and in the spine, whose clock slew failed the 60 ps limit at TT
-(run r17). The leaves must keep the strips' registers apart from the spine's.
+neighbouring registers within 40 um, and puts the delay that this saves ahead
+of the gate as BUFx2 cells of about 28.5 ps each. The registers keep their
+arrival and the gate takes its clock that much later. A leaf never takes
+registers of both a strip and the spine: grouped by x alone, one leaf below the
+invalidation gate crossed the south row of partitions and its clock slew failed
+the 60 ps limit at TT (run r17). Where a gate's registers lie in a strip and in
+the spine, each of the two bands gets a strong buffer of its own, which takes
+the delay that its band still lacks after the common delay ahead of the gate
+(run r18).
+
+The miss port's output stage, the output gate, its 64 registers and the
+register of ``miss_valid``, is fixed in the south strip's rows above the port
+buffers, each output register at its pin's x. Left to the placer, the
+registers spread along the spine, so that both the enable from ``miss_ready``
+and the outputs crossed the south row of partitions, and the gate's
+clock-gating check missed by 20.5 ps (run r17). Only the registers' data
+inputs, a full cycle from the slot tables, now cross the row.
 
 Boundary timing
 ---------------
