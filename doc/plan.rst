@@ -352,9 +352,10 @@ fixed in the row next to its pin, since buffers left to the placer drifted up
 to 26 um along the north strip and their wires overflowed its top row (run
 r10). The top's M7 straps repeat the partitions' M7 pattern, so that a net
 crossing a partition on a free M7 track finds that track free in the strip.
-The spine holds some 30% of cell area, and the placer aims at a density of 0.5
-there, which spreads the mux logic of the slot tables and dispatchers; at 0.6
-it packed them into hubs whose east-west wiring overflowed. Global routing
+The spine holds some 30% of cell area, and the placer aims at a density of 0.6.
+At 0.5 it spread the spine's mux logic and setup improved, but registers, hold
+and clock buffers moved into the north strip, the farthest part from the
+``VDD_AON`` bumps, whose drop then failed the top's 2% (run r19). Global routing
 holds back 20% of M2 for the cells' pin access, 15% of M3 and M5 for the vias
 to M2 and M4, and 5% of M4, M6 and M7, which hold no pins (run r18).
 

@@ -251,7 +251,7 @@ The records below the table give the cause and the fix.
      - 8,993
    * - r17
      - bank
-     - sign-off of release 1.1
+     - sign-off at d48413a
      - +38.5 (sign-off)
      - 0
      - +12.8
@@ -271,7 +271,7 @@ The records below the table give the cause and the fix.
      - 8,531
    * - r17
      - top
-     - ECO and fill; sign-off of release 1.1
+     - ECO and fill; sign-off at d48413a
      - -20.6 (sign-off)
      - -20.6
      - +7.0
@@ -287,6 +287,6 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r10_top_congestion`, :doc:`r11_bank_clock_tree`, :doc:`r12_reset_crossing`,
 :doc:`r13_release_signoff`, :doc:`r14_top_scan_by_gate`,
 :doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`,
-:doc:`r17_release_1_1`.
+:doc:`r17_release_candidate`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.

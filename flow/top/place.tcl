@@ -31,11 +31,12 @@ set_dont_touch [get_cells *u_reset_sync.u_bypass.*]
 source flow/top/port_buffers.tcl
 
 # Placement
-# The spine holds some 30% of cell area. At a target density of 0.6 the placer packed the mux logic
-# of the slot tables and the dispatchers into hubs whose east-west wiring overflowed the global
-# route by a track here and there; at 0.5 a trial build's first global route counted 635 tracks over
-# after placement against 1,804, and its setup after the ECO read 29.7 ps against 14.3 ps.
-global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+# The spine holds some 30% of cell area. A target density of 0.5 spread the spine's mux logic and
+# improved setup in trial builds, but it also moved registers, hold buffers and clock buffers into
+# the north strip (3,466 cells against 2,412 in r17), which lies farthest from the VDD_AON bumps, and
+# sign-off's VDD_AON drop rose to 2.46% against the top's 2% (run r19). At 0.6 the trial build's
+# drop was 1.8%.
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 source flow/top/test_tree.tcl
 estimate_parasitics -placement
 repair_design

@@ -1,5 +1,8 @@
-r17: the release run of make signoff for release 1.1
-=====================================================
+r17: a release run of make signoff at d48413a
+==============================================
+
+This run was meant to release 1.1. Its top was not signed off, and the flow
+was changed after it (run r18); release 1.1 is the commit of run r20.
 
 ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` ran from a clean clone of
 commit d48413a with an empty build folder. It built both levels from RTL to
@@ -220,7 +223,7 @@ Not passed
   +54.7, partition boundary in +124.3 and out +54.7, and the scan stage
   registers +179.0 and +210.5 ps; hold at FF is +20.5 ps at worst among them.
 * ``make handoff`` refuses to package views while flat timing fails, so
-  release 1.1 has no hand-off set of its own; r13's remains the last one.
+  this run made no hand-off set; r13's remained the last one.
 
 The whole run took 80 minutes, against 134 for r13, with the flat timing and
 worst-path sessions four at a time.
