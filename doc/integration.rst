@@ -157,7 +157,7 @@ each rail at points on the M9 straps under every pad
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
 :doc:`plan` (Power) derives it. The release's sign-off run (r17,
-``runs/r17_release_1_1.rst``) drew 220.6 mW at the peak workload, of which
+``runs/r17_release_candidate.rst``) drew 220.6 mW at the peak workload, of which
 the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
 partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
 drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
@@ -291,11 +291,11 @@ fails one check and has one open item (SIGNOFF FAIL in run r17).
 
 * The clock slew on 10 of the top's register pins is 91.5 ps at TT against
   60 ps, on one leaf below the invalidation gate that reaches registers both in
-  the south strip and in the spine (``runs/r17_release_1_1.rst``).
+  the south strip and in the spine (``runs/r17_release_candidate.rst``).
 * The clock-gating check from ``miss_ready`` to the miss arbiter's output gate
   misses by 20.6 ps at SS, so ``miss_ready`` must reach the pin sooner than its
   470 ps budget allows until this is mended (``runs/r15_top_clock_balance.rst``,
-  ``runs/r17_release_1_1.rst``).
+  ``runs/r17_release_candidate.rst``).
 * Clock skew over both levels is 102.7 ps at SS against 100 ps.
 * The top's last global route leaves 26 tracks of overflow, and detailed
   routing finishes clean (``runs/r16_spine_grid.rst``).
