@@ -156,8 +156,8 @@ each rail at points on the M9 straps under every pad
 (``signoff/lyndhurst_atc.sources.toml``), so the drops below hold only when
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
-:doc:`plan` (Power) derives it. The release's sign-off run (r17,
-``runs/r17_release_candidate.rst``) drew 220.6 mW at the peak workload, of which
+:doc:`plan` (Power) derives it. The release's sign-off run (r20,
+``runs/r20_release_1_1.rst``) drew 220.7 mW at the peak workload, of which
 the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
 partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
 drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
@@ -176,10 +176,10 @@ drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
      - 1.68%
      - 2.10%
    * - ``VDD_AON``
-     - 1.63%
+     - 1.80%
      - 
-     - 1.63%
-     - 2.04%
+     - 1.80%
+     - 2.25%
    * - ``VSS``
      - 1.60%
      - 0.26%
@@ -223,10 +223,10 @@ Clocks
 ``clk`` enters on the north edge 3 um from the north-east corner, where the
 clock generator should sit. A trunk runs down the east margin to the spine and
 along it to the eight partition clock gates and the top's registers. The flat
-timing check of the release run (r17, ``make flat-timing clock-tree``) measured
+timing check of the release run (r20, ``make flat-timing clock-tree``) measured
 the late arrival from the ``clk`` pin at every register and memory of both
 levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
-33 ps, and the skew at the slow corner is 2.7 ps over its limit (open).
+62.8 ps and skew 33.3 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -236,20 +236,21 @@ levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
      - partition registers
      - skew
    * - SS
-     - 460 to 562 ps
-     - 489 to 528 ps
-     - 103 ps
+     - 466 to 532 ps
+     - 499 to 526 ps
+     - 67 ps
    * - FF
-     - 296 to 380 ps
-     - 318 to 350 ps
-     - 84 ps
+     - 299 to 349 ps
+     - 325 to 346 ps
+     - 50 ps
 
 The chip's clock tree should take the ``clk`` pin as a sink with this
 insertion. The port budgets count from the mean clock arrival at the block's
-registers, about 508 ps after ``clk`` at SS, and not from the ``clk`` pin. For
-example, the input budget of 380 ps on ``req0_va`` lets the data reach the pin
-up to 380 ps after the clock edge reaches the reference register, which is
-about 890 ps after the edge at ``clk`` at SS. The SDC names the reference
+registers, about 494 ps after ``clk`` at SS with the late derate in run r20,
+and not from the ``clk`` pin. For example, the input budget of 380 ps on
+``req0_va`` lets the data reach the pin up to 380 ps after the clock edge
+reaches the reference register, which is about 874 ps after the edge at
+``clk`` at SS. The SDC names the reference
 register of each budget with ``-reference_pin``, and the timing models include
 the insertion.
 
@@ -286,18 +287,14 @@ clock is low and adds no shift cycle.
 Open items
 ----------
 
-The block is not signed off. The partition's sign-off passes, and the top's
-fails one check and has one open item (SIGNOFF FAIL in run r17).
+Both levels are signed off (SIGNOFF PASS in run r20). One requirement of the
+project's own is not met:
 
-* The clock slew on 10 of the top's register pins is 91.5 ps at TT against
-  60 ps, on one leaf below the invalidation gate that reaches registers both in
-  the south strip and in the spine (``runs/r17_release_candidate.rst``).
-* The clock-gating check from ``miss_ready`` to the miss arbiter's output gate
-  misses by 20.6 ps at SS, so ``miss_ready`` must reach the pin sooner than its
-  470 ps budget allows until this is mended (``runs/r15_top_clock_balance.rst``,
-  ``runs/r17_release_candidate.rst``).
-* Clock skew over both levels is 102.7 ps at SS against 100 ps.
-* The top's last global route leaves 26 tracks of overflow, and detailed
-  routing finishes clean (``runs/r16_spine_grid.rst``).
-* The UPF check stops at its depth bound on four partitions' clamp controls,
-  which read ``test_mode`` through a chain of 33 buffers.
+* The top's last global route leaves 1 track of overflow, in a gcell with
+  free tracks in a column of the spine's M5 straps, and detailed routing
+  finishes with no violation (``runs/r18_top_closure.rst``,
+  ``signoff/pending``).
+* Flat setup over both levels keeps 2.0 ps in ``func`` at SS. A chip-level
+  change that slows the ``clk`` pin's arrival at the partitions against the
+  top's registers, or adds wire to the paths of the request inputs, would use
+  it up.

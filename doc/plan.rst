@@ -281,7 +281,7 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table:: Cells of the release build (run r17)
+.. list-table:: Cells of the release build (run r20)
    :header-rows: 1
 
    * - level
@@ -297,13 +297,13 @@ Sizes
    * - top
      - 34,000 (first estimate 17,000)
      - 34,462
-     - 48,969
-     - 49,921
+     - 48,798
+     - 50,115
    * - block
      - about 177,000, 24 macros
      - 153,702
-     - 181,865
-     - 213,577
+     - 181,694
+     - 213,771
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
@@ -318,8 +318,9 @@ Placement adds the port buffers and the repeaters on the long nets across the
 spine (about 10,000 in the top), and the clock tree and hold repair add the
 rest. Until release 1.0 most of the top's routed cells beyond placement were
 hold buffers on scan links (11,697 in run r13); with the chains stitched by
-clock gate there are 136 of them and 178 lock-up latches (run r17), and the
-top's other 2,023 hold buffers pad functional paths and the strips. 3,291 of
+clock gate there are 59 of them and 180 lock-up latches (run r20), and the
+top's other 2,233 hold buffers pad functional paths, the partitions' boundary
+and the strips. 3,291 of
 the partition's cells are hold buffers, mostly on its input paths and memory
 pins. ``make cell-usage-top`` and ``make cell-usage-bank``
 count each stage's cells by purpose.

@@ -280,6 +280,57 @@ The records below the table give the cause and the fix.
      - 49,921
      - 8,533
 
+   * - r18
+     - top
+     - ECO and fill of trial l; sign-off of slack, electrical and clocks
+     - +15.2 (sign-off)
+     - 0
+     - +6.8
+     - 2
+     - 0
+     - 51,313
+     - 8,492
+   * - r19
+     - top
+     - ECO and fill; sign-off at baa8ebd (IR fails)
+     - +15.2 (sign-off)
+     - 0
+     - +6.8
+     - 2
+     - 0
+     - 51,313
+     - 8,492
+   * - r20
+     - bank
+     - sign-off of release 1.1
+     - +38.5 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 20,457
+     - 3,263
+   * - r20
+     - top
+     - global route
+     - -48.9
+     - -183.8
+     - +9.4
+     - 1
+     - 
+     - 49,777
+     - 8,354
+   * - r20
+     - top
+     - ECO and fill; sign-off of release 1.1
+     - +11.9 (sign-off)
+     - 0
+     - +8.2
+     - 1
+     - 0
+     - 50,115
+     - 8,382
+
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
 :doc:`r05_top_first_route`, :doc:`r06_top_rebuild`, :doc:`r07_signoff`,
@@ -287,6 +338,7 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r10_top_congestion`, :doc:`r11_bank_clock_tree`, :doc:`r12_reset_crossing`,
 :doc:`r13_release_signoff`, :doc:`r14_top_scan_by_gate`,
 :doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`,
-:doc:`r17_release_candidate`.
+:doc:`r17_release_candidate`, :doc:`r18_top_closure`,
+:doc:`r19_signoff_density`, :doc:`r20_release_1_1`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.

@@ -6,7 +6,8 @@ Run r17 left the top with four items: the clock-gating check from
 in ``banks_off``), the clock slew of one leaf below the invalidation gate
 (91.5 ps at TT against 60), clock skew over both levels (102.7 ps against 100),
 and the UPF check's depth bound on ``test_mode`` (a chain of 33 buffers). This
-record gives the trial builds that led to the flow of release 1.1. Each trial
+record gives the trial builds that led to the flow of runs r19 and r20 (release
+1.1, with the placement density of trial f; see r19). Each trial
 was a copy of the checkout with its own build folder, built from the top's
 synthesis of r17 and the partition of r17, at 8 threads unless said; its
 sign-off figures come from ``signoff run --only`` on its final layout. Flow
@@ -101,7 +102,7 @@ Trials
        155 um of the south strip (x 122 to 277 um); overflow 2
    * - l
      - k, with a leaf ending where its registers would span more than 40 um
-     - the flow of release 1.1: see below
+     - the flow of run r19: see below
 
 Overflow
 --------
@@ -112,8 +113,11 @@ the spine's M5 straps: their x positions differ by multiples of 10.8 um
 V2 to V4 stack at every rail of its net, and each stack's M4 pad takes an
 east-west track (r16). Where the spine's east-west wiring is densest, those
 columns end one track short, and the gcells beside them have free tracks. The
-overflow moved between 0 and 9 tracks from one placement to the next, with
-every track adjustment tried. Fewer stacks would free the columns, but the
+overflow moved between 0 and 9 tracks from one placement to the next. Global
+routes of the clock stage's databases of trials b, f, g, h and i with other
+reserves (M4 at 0 or 5%, M6 and M7 at 0 or 5%, M2 at 20% or 25%) still left 1
+to 5 tracks on some of them, and the reserves of trial k (M2 20%, M4, M6 and M7
+5%) are those of the flow. Fewer stacks would free the columns, but the
 spine's rails are then fed every 21.6 um, and r16 found the VDD_AON drop in
 the spine already doubled by its last thinning; the top's share of VDD_AON
 drop was 1.63% of 2% in r17, so that was not tried without an IR run.
