@@ -165,7 +165,8 @@ the input ``fill_va[21]`` to ``u_maint_seq.g_fill[1].stored[0]``, a fill
 entry register, +1.96 ps. The mean clock arrival from which an input's budget
 counts is taken over the registers of the timing session, and flat timing
 holds the partitions' 38,928 registers too, so its inputs launch later than
-in the top's own sign-off.
+in the top's own sign-off: the reference register's clock arrives at 507.3 ps
+there against 494.3 ps.
 
 Not passed
 ----------
