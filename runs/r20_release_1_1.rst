@@ -168,6 +168,29 @@ holds the partitions' 38,928 registers too, so its inputs launch later than
 in the top's own sign-off: the reference register's clock arrives at 507.3 ps
 there against 494.3 ps.
 
+Tightest paths
+--------------
+
+* Setup at SS: the input ``fill_va[21]`` to ``u_maint_seq.g_fill[1].stored[0]``
+  in every view: +11.9 ps in the top's sign-off (``banks_off``), +1.96 ps flat
+  in ``func`` and +11.9 ps flat in ``banks_off``. Eight stages: two hold
+  buffers ahead of the port buffer and one after it, which the ECO left in
+  place (its log names no removal on this path), a repeater, the XNOR
+  and full adder of the fill entry's hash, and a repeater to the register. Its
+  budget of 470 ps counts from the mean clock arrival, whose reference
+  register's clock comes at 494.3 ps in the top's ``func``, 497.3 ps in its
+  ``banks_off``, 507.3 ps flat in ``func`` and 497.3 ps flat in ``banks_off``.
+  At the top alone, ``banks_off`` is the tighter mode, since its mean leaves out
+  the partitions' clock pins, which the top reaches before its own registers;
+  flat, ``func`` is, since its mean takes in the partitions' 38,928 registers,
+  which come later than the top's mean. ``banks_off`` stops the partitions'
+  clocks, so flat ``banks_off`` equals the top's.
+* Hold at FF, flat: the scan link from
+  ``g_port[1].u_slot_table.g_slot[14].stored[52]`` to ``stored[45]``, +8.19 ps
+  in every mode, a flop's QN straight into its neighbour's SI within one slot
+  entry's gate, whose subtree clocks the capturing flop 26.8 ps after the
+  launching one (296.0 against 269.2 ps).
+
 Not passed
 ----------
 
