@@ -180,9 +180,10 @@ Tightest paths
   budget of 470 ps counts from the mean clock arrival, whose reference
   register's clock comes at 494.3 ps in the top's ``func``, 497.3 ps in its
   ``banks_off``, 507.3 ps flat in ``func`` and 497.3 ps flat in ``banks_off``.
-  At the top alone, ``banks_off`` is the tighter mode, since its mean leaves out
-  the partitions' clock pins, which the top reaches before its own registers;
-  flat, ``func`` is, since its mean takes in the partitions' 38,928 registers,
+  At the top alone, ``banks_off`` is the tighter mode: with the partitions'
+  clocks stopped, its mean is 3 ps later than ``func``'s, whose mean also takes
+  in the partitions' clock pins as the views give them. Flat, ``func`` is the
+  tighter, since its mean takes in the partitions' 38,928 registers,
   which come later than the top's mean. ``banks_off`` stops the partitions'
   clocks, so flat ``banks_off`` equals the top's.
 * Hold at FF, flat: the scan link from
