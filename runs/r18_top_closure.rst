@@ -168,3 +168,19 @@ electrical passes, clocks passes with 43.0 ps of clock slew at TT, 38.9 ps of
 port skew against 47.05 ps and 86.9 ps of skew over the top's registers. The
 only failures were the pending rows of ``slack`` and ``clocks``, which nothing
 failed under any more; they are removed.
+
+Weaknesses
+----------
+
+* The ECO's check before taking a hold buffer off counts the buffers already
+  taken on the same path, and for paths through a shared buffer relies on that
+  buffer's own worst hold slack over all its paths; two buffers taken on
+  different paths that later meet are not counted against each other. Only
+  sign-off's hold check on the result covers that case.
+* The flow's own sessions read setup up to 12 ps above sign-off's and the
+  strips' port registers up to 14 ps later against the mean; the repair and
+  ECO aims (10, 20 and 25 ps) allow for that by margin, not by the same
+  extraction.
+* The top's sessions at 8 threads repeat exactly, but a small change of
+  placement moves the overflow between 0 and 9 tracks and setup at global
+  route by tens of picoseconds.
