@@ -22,8 +22,9 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # free tracks, and detailed routing then finished with no violation. Those gcells lie in the columns
 # of the spine's M5 straps, 10.8 um apart, whose via stacks down to the rails take an M4 track at
 # every rail (see pdn.tcl). M4, M6 and M7 now keep a twentieth, and M2, at the spine's 30% or so of
-# cell area, a fifth. The route stops on any overflow that leaves no free track, and
-# make route-overflow fails on any other.
+# cell area, a fifth. With these the first full route of r20 left no overflow; the track over that
+# r20 reported came from the incremental update after hold repair (see below). The route stops on
+# any overflow that leaves no free track, and make route-overflow fails on any other.
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.05
@@ -56,11 +57,14 @@ unset_path_exceptions -hold -to $scan_inputs
 read_mode free
 detailed_placement
 global_connect
-global_route -start_incremental
+# The hold buffers and the cells that detailed placement moved are routed by a second full global
+# route, not an incremental one. An incremental update reroutes only the changed nets and those
+# around the overflow they make, in a few passes, and in run r20 it left one track of overflow
+# where the first full route had left none; a full route negotiates every net again.
 # The router writes no report when nothing overflows, so the last global route's report starts
 # empty and an empty one means no overflow.
 file delete -force $build/route.congestion.rpt
-global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
+global_route -congestion_report_file $build/route.congestion.rpt
 if {![file exists $build/route.congestion.rpt]} {
   close [open $build/route.congestion.rpt w]
 }
