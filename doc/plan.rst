@@ -281,7 +281,7 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table:: Cells of the release build (run r20)
+.. list-table:: Cells of the release build (run r21)
    :header-rows: 1
 
    * - level
@@ -298,12 +298,12 @@ Sizes
      - 34,000 (first estimate 17,000)
      - 34,462
      - 48,798
-     - 50,115
+     - 50,114
    * - block
      - about 177,000, 24 macros
      - 153,702
      - 181,694
-     - 213,771
+     - 213,770
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
@@ -318,8 +318,8 @@ Placement adds the port buffers and the repeaters on the long nets across the
 spine (about 10,000 in the top), and the clock tree and hold repair add the
 rest. Until release 1.0 most of the top's routed cells beyond placement were
 hold buffers on scan links (11,697 in run r13); with the chains stitched by
-clock gate there are 59 of them and 180 lock-up latches (run r20), and the
-top's other 2,233 hold buffers pad functional paths, the partitions' boundary
+clock gate there are 60 of them and 180 lock-up latches (run r21), and the
+top's other 2,222 hold buffers pad functional paths, the partitions' boundary
 and the strips. 3,291 of
 the partition's cells are hold buffers, mostly on its input paths and memory
 pins. ``make cell-usage-top`` and ``make cell-usage-bank``
@@ -358,7 +358,10 @@ At 0.5 it spread the spine's mux logic and setup improved, but registers, hold
 and clock buffers moved into the north strip, the farthest part from the
 ``VDD_AON`` bumps, whose drop then failed the top's 2% (run r19). Global routing
 holds back 20% of M2 for the cells' pin access, 15% of M3 and M5 for the vias
-to M2 and M4, and 5% of M4, M6 and M7, which hold no pins (run r18).
+to M2 and M4, and 5% of M4, M6 and M7, which hold no pins (run r18). After hold
+repair the top is routed globally in full a second time: an incremental update
+of the changed nets left one track of overflow in run r20, and the full route
+none (run r21).
 
 Power
 -----
@@ -397,8 +400,9 @@ east-west track, and the spine carries nearly all of the top's east-west wires.
 Routed again without the stacks, r13's spine left 3 tracks of overflow in place
 of 37. The spine lies under the ``VDD_AON`` bumps, and its worst drop rose from
 3.5 to 7.0 mV, under the north strip's 12.7 mV (run r16). The columns of the
-remaining straps, 10.8 um apart, are still where the top's last global route
-ends a track short in a few gcells (run r18).
+remaining straps, 10.8 um apart, were where the top's global route ended a
+track short in a few gcells (runs r18 to r20); the last global route, a full
+one since run r21, leaves no overflow.
 
 ``test_mode`` reaches some 30 pins over the whole die: the partitions' test
 inputs, the clamp controls, the bank clock gates' test enables and the reset

@@ -302,7 +302,7 @@ The records below the table give the cause and the fix.
      - 8,492
    * - r20
      - bank
-     - sign-off of release 1.1
+     - sign-off, first release run for 1.1
      - +38.5 (sign-off)
      - 0
      - +12.8
@@ -322,13 +322,43 @@ The records below the table give the cause and the fix.
      - 8,354
    * - r20
      - top
-     - ECO and fill; sign-off of release 1.1
+     - ECO and fill; sign-off, first release run for 1.1
      - +11.9 (sign-off)
      - 0
      - +8.2
      - 1
      - 0
      - 50,115
+     - 8,382
+   * - r21
+     - bank
+     - sign-off of release 1.1
+     - +38.5 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 20,457
+     - 3,263
+   * - r21
+     - top
+     - global route
+     - -51.5
+     - -126.7
+     - +9.4
+     - 0
+     - 
+     - 49,777
+     - 8,354
+   * - r21
+     - top
+     - ECO and fill; sign-off of release 1.1
+     - +16.4 (sign-off)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 50,114
      - 8,382
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
@@ -339,6 +369,6 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r13_release_signoff`, :doc:`r14_top_scan_by_gate`,
 :doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`,
 :doc:`r17_release_candidate`, :doc:`r18_top_closure`,
-:doc:`r19_signoff_density`, :doc:`r20_release_1_1`.
+:doc:`r19_signoff_density`, :doc:`r20_release_1_1`, :doc:`r21_release_1_1`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.

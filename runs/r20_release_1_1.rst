@@ -1,5 +1,9 @@
-r20: the release run of make signoff for release 1.1
-=====================================================
+r20: the first release run of make signoff for release 1.1
+===========================================================
+
+Release 1.1 was made again from commit e7658e2 in run r21
+(``runs/r21_release_1_1.rst``), whose top routes with no overflow; this run
+left the overflow below open.
 
 ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` ran from a clean clone of
 commit 40d911c with an empty build folder. It built both levels from RTL to
