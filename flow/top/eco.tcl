@@ -141,11 +141,14 @@ foreach entry $timed {
         [get_full_name $pin] [expr {$mean - $arrival}] $launch_slack]
       continue
     }
-    # and takes hold slack from the paths that it captures, about 12 ps at FF for each buffer
+    # and takes hold slack from the paths that it captures, 16 ps at FF for each buffer: one BUFx2
+    # on a register's clock pin took 15.7 ps in run r21, where 12 ps had been counted, and left a
+    # scan link into that register 4.2 ps of hold. The scan input counts, since the kit's scan flops
+    # keep their hold check on SI whatever the scan enable.
     set short [expr {$mean - $aim - $arrival}]
     set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && lib_pin_name != CLK"]
     set capture_slack [tcl::mathfunc::min {*}[lmap input $inputs {get_property $input slack_min}]]
-    if {$capture_slack < 5.0 + 12.0 * ($short > 18.0 ? 2 : 1)} {
+    if {$capture_slack < 5.0 + 16.0 * ($short > 18.0 ? 2 : 1)} {
       puts [format "eco: %s arrives %.1f ps before the mean, but its inputs have only %.1f ps of hold" \
         [get_full_name $pin] [expr {$mean - $arrival}] $capture_slack]
       continue
