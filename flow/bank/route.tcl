@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock M4-M6
 # keeps some room for the cells' own pin access.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M6 0.2
-global_route -congestion_report_file $build/route.congestion.rpt -allow_congestion
+global_route -congestion_report_file $build/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
@@ -27,7 +27,7 @@ global_route -start_incremental
 # The router writes no report when nothing overflows, so the last global route's report starts
 # empty and an empty one means no overflow.
 file delete -force $build/route.congestion.rpt
-global_route -end_incremental -congestion_report_file $build/route.congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
 if {![file exists $build/route.congestion.rpt]} {
   close [open $build/route.congestion.rpt w]
 }
