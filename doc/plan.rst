@@ -281,7 +281,7 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table:: Cells of the release build (run r21)
+.. list-table:: Cells of the release build (run r22)
    :header-rows: 1
 
    * - level
@@ -298,12 +298,12 @@ Sizes
      - 34,000 (first estimate 17,000)
      - 34,462
      - 48,798
-     - 50,114
+     - 50,113
    * - block
      - about 177,000, 24 macros
      - 153,702
      - 181,694
-     - 213,770
+     - 213,769
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
@@ -318,7 +318,7 @@ Placement adds the port buffers and the repeaters on the long nets across the
 spine (about 10,000 in the top), and the clock tree and hold repair add the
 rest. Until release 1.0 most of the top's routed cells beyond placement were
 hold buffers on scan links (11,697 in run r13); with the chains stitched by
-clock gate there are 60 of them and 180 lock-up latches (run r21), and the
+clock gate there are 60 of them and 180 lock-up latches (run r22), and the
 top's other 2,222 hold buffers pad functional paths, the partitions' boundary
 and the strips. 3,291 of
 the partition's cells are hold buffers, mostly on its input paths and memory

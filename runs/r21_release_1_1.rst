@@ -1,6 +1,9 @@
 r21: the release run of make signoff for release 1.1
 =====================================================
 
+Release 1.2 (run r22, ``runs/r22_release_1_2.rst``) took up the hold margin and
+the partition's route stage that this record lists among its weaknesses.
+
 ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` ran from a clean clone of
 commit e7658e2 with an empty build folder. It built both levels from RTL to
 GDS, the top's ECO included, ran the sign-off command on each level and then
