@@ -44,6 +44,11 @@ repair_failing_setup
 # 10 ps, which also covers the few picoseconds that flat timing reads below the partition's views at
 # its pins. In the functional pass the scan inputs are left out, since the kit's scan flops keep an
 # unconditional hold check on SI whatever the scan enable.
+# The functional pass leaves 30 ps of setup on every path that a hold buffer delays. The repair puts
+# a buffer at the first driver along the path, which for an input is the port, so the delay that a
+# register taking the port directly needs also lands on the port's paths through logic. Flat timing
+# counts the input budgets from a mean clock arrival about 15 ps later than these sessions, and in
+# run r22 three such buffers ahead of fill_va[21]'s fan-out left its bank hash 1.7 ps there.
 source flow/top/modes.tcl
 set scan_inputs [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"]
 read_mode scan_shift
@@ -52,7 +57,7 @@ repair_timing -hold -hold_margin 3
 read_mode func
 set_false_path -hold -to $scan_inputs
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 30
 unset_path_exceptions -hold -to $scan_inputs
 read_mode free
 detailed_placement
