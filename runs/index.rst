@@ -380,6 +380,26 @@ The records below the table give the cause and the fix.
      - 0
      - 50,113
      - 8,382
+   * - r23
+     - top
+     - ECO and fill of trial A (hold repair keeps 30 ps of setup); sign-off of slack, electrical and clocks
+     - +24.0 (sign-off)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 50,105
+     - 8,381
+   * - r23
+     - top
+     - ECO and fill of trial B (repair aims 30 ps over); sign-off of slack, electrical and clocks
+     - +20.3 (sign-off)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 50,113
+     - 8,382
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -390,6 +410,6 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`,
 :doc:`r17_release_candidate`, :doc:`r18_top_closure`,
 :doc:`r19_signoff_density`, :doc:`r20_release_1_1`, :doc:`r21_release_1_1`,
-:doc:`r22_release_1_2`.
+:doc:`r22_release_1_2`, :doc:`r23_hold_setup_margin`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.
