@@ -95,7 +95,7 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - The slot join, class priority and PA assembly move to E7 to E8.
      - Flat timing of both levels in every mode and the worst paths of the
        clamp and crossbar family at SS (``make flat-timing``, ``make worst-paths``,
-       runs r13, r20, r21 and r22)
+       runs r13, r20, r21, r22 and r24)
    * - DR-11
      - The strap mesh would drop 2.4% to 3.0% in the top alone against a top
        share of 1.6%.
@@ -103,7 +103,7 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - The split is 2.0% top and 0.4% partition, feed points lie over each
        bump's pad, and the M8 and M9 mesh is sized from the bump current.
      - Sign-off ``ir`` at both levels, fed at the bump pads, and each rail
-       through both levels (``make ir-rails``, runs r13, r19, r20, r21 and r22)
+       through both levels (``make ir-rails``, runs r13, r19, r20, r21, r22 and r24)
    * - DR-12
      - A count of the top's tables gives 23,000 to 32,000 cells against an
        estimate of 17,000.

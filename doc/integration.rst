@@ -156,8 +156,8 @@ each rail at points on the M9 straps under every pad
 (``signoff/lyndhurst_atc.sources.toml``), so the drops below hold only when
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
-:doc:`plan` (Power) derives it. The release's sign-off run (r22,
-``runs/r22_release_1_2.rst``) drew 220.7 mW at the peak workload, of which
+:doc:`plan` (Power) derives it. The release's sign-off run (r24,
+``runs/r24_release_1_3.rst``) drew 220.7 mW at the peak workload, of which
 the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
 partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
 drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
@@ -176,9 +176,9 @@ drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
      - 1.68%
      - 2.10%
    * - ``VDD_AON``
-     - 1.81%
+     - 1.80%
      - 
-     - 1.81%
+     - 1.80%
      - 2.26%
    * - ``VSS``
      - 1.60%
@@ -223,10 +223,10 @@ Clocks
 ``clk`` enters on the north edge 3 um from the north-east corner, where the
 clock generator should sit. A trunk runs down the east margin to the spine and
 along it to the eight partition clock gates and the top's registers. The flat
-timing check of the release run (r22, ``make flat-timing clock-tree``) measured
+timing check of the release run (r24, ``make flat-timing clock-tree``) measured
 the late arrival from the ``clk`` pin at every register and memory of both
 levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
-59.3 ps and skew 29.0 ps at the slow corner.
+65.1 ps and skew 33.6 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -236,17 +236,17 @@ levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
      - partition registers
      - skew
    * - SS
-     - 465 to 536 ps
-     - 501 to 527 ps
-     - 71 ps
+     - 464 to 530 ps
+     - 499 to 526 ps
+     - 66 ps
    * - FF
-     - 298 to 352 ps
-     - 328 to 348 ps
-     - 55 ps
+     - 297 to 348 ps
+     - 326 to 347 ps
+     - 51 ps
 
 The chip's clock tree should take the ``clk`` pin as a sink with this
 insertion. The port budgets count from the mean clock arrival at the block's
-registers, about 490 ps after ``clk`` at SS with the late derate in run r22,
+registers, about 490 ps after ``clk`` at SS with the late derate in run r24,
 and not from the ``clk`` pin. For example, the input budget of 380 ps on
 ``req0_va`` lets the data reach the pin up to 380 ps after the clock edge
 reaches the reference register, which is about 870 ps after the edge at
@@ -287,15 +287,17 @@ clock is low and adds no shift cycle.
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS in run r22), every one of the
+Both levels are signed off (SIGNOFF PASS in run r24), every one of the
 project's own checks passes, and nothing is pending. The margins that chip
 integration should know:
 
-* Flat setup over both levels keeps 1.7 ps in ``func`` at SS. A chip-level
-  change that slows the ``clk`` pin's arrival at the partitions against the
-  top's registers, or adds wire to the paths of the fill inputs, would use
-  it up.
-* Flat hold keeps 8.5 ps at FF, on a scan link inside a result buffer
-  (``runs/r22_release_1_2.rst``). A clock skew that the chip adds between the
+* Flat setup over both levels keeps 7.2 ps in ``func`` at SS, on the clock
+  gating check from ``miss_ready`` to the miss arbiter's output gate, with the
+  fill inputs' paths to the bank hash next at 8.6 ps. A chip-level change that
+  slows the ``clk`` pin's arrival at the partitions against the top's
+  registers, or a later arrival on these inputs than their 470 ps budget,
+  would use it up.
+* Flat hold keeps 8.6 ps at FF, on a scan link inside a result buffer
+  (``runs/r24_release_1_3.rst``). A clock skew that the chip adds between the
   ``clk`` pin and the block's tree does not reach it, since both registers
   hang on the block's own tree.

@@ -281,7 +281,7 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table:: Cells of the release build (run r22)
+.. list-table:: Cells of the release build (run r24)
    :header-rows: 1
 
    * - level
@@ -298,12 +298,12 @@ Sizes
      - 34,000 (first estimate 17,000)
      - 34,462
      - 48,798
-     - 50,113
+     - 50,105
    * - block
      - about 177,000, 24 macros
      - 153,702
      - 181,694
-     - 213,769
+     - 213,761
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
@@ -318,8 +318,8 @@ Placement adds the port buffers and the repeaters on the long nets across the
 spine (about 10,000 in the top), and the clock tree and hold repair add the
 rest. Until release 1.0 most of the top's routed cells beyond placement were
 hold buffers on scan links (11,697 in run r13); with the chains stitched by
-clock gate there are 60 of them and 180 lock-up latches (run r22), and the
-top's other 2,222 hold buffers pad functional paths, the partitions' boundary
+clock gate there are 59 of them and 180 lock-up latches (run r24), and the
+top's other 2,213 hold buffers pad functional paths, the partitions' boundary
 and the strips. 3,291 of
 the partition's cells are hold buffers, mostly on its input paths and memory
 pins. ``make cell-usage-top`` and ``make cell-usage-bank``
@@ -482,10 +482,14 @@ The top repairs hold from global routing on, one mode at a time. Hold is not
 repaired after the clock tree, because the clock wires were up to 80 ps slower
 once routed than in the placement estimate. Functional paths keep 10 ps over the
 8 ps uncertainty at global routing and on extracted wires, for what flat timing
-reads below the partitions' views at their pins. A shift link is one register's
-QN wired to its neighbour's SI, so its delay hardly moves between global routes
-and extracted wires, and it keeps 3 ps at global routing and 1 ps on extracted
-wires. The last stage does not rebuffer for the router's own edge limits on nets
+reads below the partitions' views at their pins. At global routing no hold
+buffer may leave a path with less than 30 ps of setup. The repair puts a buffer
+at the first driver of a failing path, which for an input is the port, so the
+delay that the fill entries' address bits need for hold also lands on the same
+inputs' paths to the bank hash. The margin keeps part of it off those paths
+(runs r23 and r24). A shift link is one register's QN wired to its
+neighbour's SI, so its delay hardly moves between global routes and extracted
+wires, and it keeps 3 ps at global routing and 1 ps on extracted wires. The last stage does not rebuffer for the router's own edge limits on nets
 into the partitions, which sign-off does not ask for (run r09).
 
 Flat timing (``flow/signoff/flat_timing.tcl``) reads a copy of the kit's

@@ -400,6 +400,26 @@ The records below the table give the cause and the fix.
      - 0
      - 50,113
      - 8,382
+   * - r24
+     - bank
+     - sign-off of release 1.3
+     - +38.5 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 20,457
+     - 3,263
+   * - r24
+     - top
+     - ECO and fill; sign-off of release 1.3
+     - +24.0 (sign-off)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 50,105
+     - 8,381
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -410,6 +430,6 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`,
 :doc:`r17_release_candidate`, :doc:`r18_top_closure`,
 :doc:`r19_signoff_density`, :doc:`r20_release_1_1`, :doc:`r21_release_1_1`,
-:doc:`r22_release_1_2`, :doc:`r23_hold_setup_margin`.
+:doc:`r22_release_1_2`, :doc:`r23_hold_setup_margin`, :doc:`r24_release_1_3`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.

@@ -25,16 +25,16 @@ lyndhurst_atc,bench_hit_latency_cycles,8
 lyndhurst_atc,bench_lookups_per_cycle,4
 lyndhurst_atc,bench_own_answer_latency_cycles,9
 lyndhurst_atc,bench_stream_lookups_per_cycle,1
-lyndhurst_atc,cell_area_um2,8382.09
+lyndhurst_atc,cell_area_um2,8380.72
 lyndhurst_atc,core_area_um2,120246
 lyndhurst_atc,die_area_um2,121834
 lyndhurst_atc,excepted_endpoints,96
 lyndhurst_atc,exceptions,10
-lyndhurst_atc,hold_slack_ns,0.00853
+lyndhurst_atc,hold_slack_ns,0.008592
 lyndhurst_atc,max_delays_ns,0.941
 lyndhurst_atc,period_ns,0.941
-lyndhurst_atc,power_mw,220.725
-lyndhurst_atc,setup_slack_ns,0.017192
+lyndhurst_atc,power_mw,220.723
+lyndhurst_atc,setup_slack_ns,0.023986
 lyndhurst_atc,synth_cells,34462
 lyndhurst_atc,timed_endpoints,77155
-lyndhurst_atc,wire_length_um,920481
+lyndhurst_atc,wire_length_um,920292
