@@ -10,9 +10,11 @@ answered as a miss on its response port and is also sent out on the miss port
 to the translation agent, which later returns a completion on the fill port.
 Invalidations remove translations and are acknowledged on ``inv_done``.
 
-This page defines everything seen at the ports and registers. It is the
-reference for the testbench and for the reference model in
-``tb/atc_ref_model.sv``.
+This page defines everything seen at the ports and registers of release 1.4.
+It is the reference for the testbench and for the reference model in
+``tb/atc_ref_model.sv``. Release 1.4 adds the STATUS bits FILL_ERR and INV_ERR
+to release 1.3, by an ECO on the routed top. The ports and every other behaviour
+are unchanged.
 
 Conventions
 -----------
@@ -410,7 +412,8 @@ response is formed. If a fill or invalidation changes the entry in between, the
 response shows the entry's new state: the new address for the same page, or a
 miss (or the bank's hit) when the entry now holds another page or none.
 
-A fill with ``fill_size`` = 3 is accepted and has no effect. Fills accepted while
+A fill with ``fill_size`` = 3 is accepted and has no effect other than setting
+``STATUS.FILL_ERR`` (see Registers). Fills accepted while
 the banks are off, powering down or clearing are accepted, and those for the
 banks are dropped. 1 GB fills are always applied.
 
@@ -429,7 +432,7 @@ Invalidations
    * - 1, context
      - every translation of ``inv_ctx``
    * - 2 or 3, everything
-     - every translation
+     - every translation. Scope 3 also sets ``STATUS.INV_ERR`` (see Registers).
 
 A region or 2 MB entry loses the mask bits of the 64 KB pages in the range, and
 is freed when its mask becomes empty, so a range can split a region or a 2 MB
@@ -586,16 +589,49 @@ registers are ignored without an error.
      - CTRL
      - RW
      - bit 0 BANKS_ON (reset 1): the banks should be on. Bit 1 ERR_CLR (reset 0):
-       while set, STATUS.RAIL_ERR and STATUS.INIT_ERR are held clear.
+       while set, the four error bits of STATUS are held clear.
    * - 0x008
      - STATUS
      - RO
      - bits 2:0 STATE (0 OFF, 1 POWER_UP, 2 CLEAR, 3 ON, 4 DRAIN, 5 POWER_DOWN),
-       bit 4 PWR_GOOD (synchronised), bit 8 RAIL_ERR, bit 9 INIT_ERR
+       bit 4 PWR_GOOD (synchronised), bit 8 RAIL_ERR, bit 9 INIT_ERR, bit 10
+       FILL_ERR, bit 11 INV_ERR
 
 STATUS is synchronised into ``pclk`` and can lag the core by five ``pclk``
 cycles. A STATE value caught while it changes is ignored, so a read shows
 either the old or the new state. A change of CTRL reaches the core within four core cycles.
+
+The error bits are sticky. RAIL_ERR and INIT_ERR are set by the power
+sequence described above. FILL_ERR is set by a fill transferred with
+``fill_size`` = 3, and INV_ERR by an invalidation transferred with
+``inv_scope`` = 3. Neither code changes anything else: the fill has no effect,
+and the invalidation is applied as scope 2 and acknowledged on ``inv_done`` in
+acceptance order. A fill and an invalidation with reserved codes transferred at
+the same edge set both bits.
+
+In the core, FILL_ERR and INV_ERR are set at the first ``clk`` edge after the
+transfer. At every edge at which the core's copy of ERR_CLR was set in the cycle
+before, the four error bits are cleared, and a set that meets such an edge is
+lost. Seen from the APB port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reserved code transferred
+     - STATUS read
+   * - at least four ``clk`` cycles after the write that sets ERR_CLR has
+       completed, and no later than the write that clears it
+     - the bit stays clear
+   * - at least four ``clk`` cycles after the write that clears ERR_CLR has
+       completed (or with ERR_CLR clear throughout)
+     - the bit is set in every read that begins five ``pclk`` cycles after the
+       transfer or later, until ERR_CLR is set again or ``rst_n`` is asserted
+   * - within four ``clk`` cycles after either write
+     - either outcome
+
+Reserved codes of a fill and an invalidation at the same edge set both bits at
+the same core edge. Each bit crosses into ``pclk`` on its own, so one read can
+show one of them a ``pclk`` cycle before the other.
 
 Resets
 ------
@@ -611,11 +647,14 @@ Resets
      - Drops every lookup, miss, fill and invalidation in flight with no
        response, miss or ``inv_done``. Removes every translation: the 1 GB
        entries at once and the banks by their power-up clear. The power
-       controller restarts and follows CTRL. APB registers keep their values.
+       controller restarts and follows CTRL. The four error bits of STATUS
+       clear. CTRL keeps its value.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - CTRL returns to its reset value (BANKS_ON set, ERR_CLR clear). If the
        banks were off, they power up. Lookups, fills and invalidations carry on.
+       The error bits of STATUS keep their values, and if ERR_CLR was set they
+       can be set again once its clear reaches the core.
    * - both
      - both lengths
      - as both
