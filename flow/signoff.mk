@@ -129,8 +129,10 @@ SIGNOFF_REPORT_TARGETS ?= worst-paths cell-usage-bank cell-usage-top picture dro
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BANK=$(BANK) TOP=$(TOP) OWN_CHECKS=$(OWN_CHECKS)
 
 # Every level is built again from its sources, then judged by the sign-off command and by the own
-# checks. The partition's sign-off runs while the top is built on its views. A step that fails does
-# not stop the later ones, so one run shows every miss; the run fails if any step failed.
+# checks. The partition's sign-off runs while the top is built on its views. Release 1.3's top is
+# signed off as built, and release 1.4's ECO is then made on it and signed off in its turn; the own
+# checks, reports and hand-off views are those of the ECO's top, which is the release. A step that
+# fails does not stop the later ones, so one run shows every miss; the run fails if any step failed.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_RECORD ?=
 BANK_SIGNOFF_JOBS ?= 4
@@ -138,22 +140,34 @@ TOP_SIGNOFF_JOBS ?= 8
 # Flat timing and the worst paths run their single-thread sessions side by side
 CHECK_JOBS ?= 4
 PARALLEL_CHECKS := flat-timing worst-paths
+# The ECO's top stands in for the top in the checks; its database must not be built again by the
+# top's stages
+ECO_CHECK_MAKE = $(SIGNOFF_MAKE) TOP=$(ECO_TOP) TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_TOP)/final.odb
+# Stage reports of release 1.3's top, which the ECO has not, and the ECO's difference against it
+TOP_ONLY_TARGETS := cell-usage-top eco-diff-refuse
 signoff:
-	rm -rf $(BANK) $(TOP) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(OWN_CHECKS)
+	rm -rf $(BANK) $(TOP) $(ECO) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(OWN_CHECKS)
 	mkdir -p $(OWN_CHECKS)
 	$(SIGNOFF_MAKE) bank
 	@failed=""; \
 	$(SIGNOFF) run $(BANK_SIGNOFF) $(SIGNOFF_RECORD) -j $(BANK_SIGNOFF_JOBS) --out $(BANK_SIGNOFF_OUT) \
 	  > $(OWN_CHECKS)/signoff_atc_bank.log 2>&1 & bank_run=$$!; \
 	$(SIGNOFF_MAKE) top || failed="$$failed top-layout"; \
+	$(SIGNOFF_MAKE) eco || failed="$$failed eco-layout"; \
 	wait $$bank_run || failed="$$failed atc_bank"; \
 	tail -n 1 $(OWN_CHECKS)/signoff_atc_bank.log; \
 	$(SIGNOFF) run signoff/lyndhurst_atc.toml $(SIGNOFF_RECORD) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) \
 	  > $(OWN_CHECKS)/signoff_lyndhurst_atc.log 2>&1 || failed="$$failed lyndhurst_atc"; \
 	tail -n 1 $(OWN_CHECKS)/signoff_lyndhurst_atc.log; \
-	for target in flat-timing $(OWN_CHECK_TARGETS) flat-timing-refuse worst-paths-refuse $(SIGNOFF_SIM_TARGETS) $(SIGNOFF_REPORT_TARGETS); do \
+	$(SIGNOFF) run $(ECO_SIGNOFF) $(SIGNOFF_RECORD) -j $(TOP_SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
+	  > $(OWN_CHECKS)/signoff_lyndhurst_atc_eco.log 2>&1 || failed="$$failed lyndhurst_atc_eco"; \
+	tail -n 1 $(OWN_CHECKS)/signoff_lyndhurst_atc_eco.log; \
+	for target in flat-timing $(OWN_CHECK_TARGETS) flat-timing-refuse worst-paths-refuse eco-diff-refuse $(SIGNOFF_SIM_TARGETS) $(SIGNOFF_REPORT_TARGETS); do \
 	  jobs=1; case " $(PARALLEL_CHECKS) " in *" $$target "*) jobs=$(CHECK_JOBS);; esac; \
-	  $(SIGNOFF_MAKE) -k -j $$jobs $$target || failed="$$failed $$target"; \
+	  case " $(TOP_ONLY_TARGETS) " in \
+	    *" $$target "*) $(SIGNOFF_MAKE) -k -j $$jobs $$target || failed="$$failed $$target";; \
+	    *) $(ECO_CHECK_MAKE) -k -j $$jobs $$target || failed="$$failed $$target";; \
+	  esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
