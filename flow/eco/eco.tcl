@@ -389,7 +389,13 @@ foreach net $changed_nets {
 }
 puts "eco: [llength $changed_nets] nets routed again"
 global_connect
-# The router writes no report when nothing overflows, so an empty one means no overflow
+# The start keeps the markers of its repair stage's last global route, which the router would write
+# into this route's report, so they go first. The router writes no report when nothing overflows,
+# so an empty one means no overflow.
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
 file delete -force $build/route.congestion.rpt
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
