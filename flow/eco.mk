@@ -86,3 +86,15 @@ eco-diff-refuse: $(ECO)/synth/synth.v $(TOP)/final.v
 	@$(call expect_failure,python3 flow/eco/netlist_diff.py --start $(TOP)/final.v --resynthesized $(ECO)/synth/synth.v \
 	  --liberty $(SLOW_LIBS) $(TOP_BANK_VIEWS)/atc_bank_slow.lib --keep-loads 'fill_*' 'inv_*' 'apb_p*' \
 	  --ignore-outputs 'scan_out*' --out $(OWN_CHECKS)/refuse_diff.json --tcl $(OWN_CHECKS)/refuse_diff.tcl,netlist_diff,must gain no load)
+
+# Picture of the cells that the ECO added and removed, over the routed top
+ECO_PICTURE ?= runs/eco_cells.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(TOP)/final.def $(ECO_TOP)/final.def $(ECO)/diff.json flow/scripts/eco_picture.py flow/scripts/picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/scripts/eco_picture.py --start $(TOP)/final.def --eco $(ECO_TOP)/final.def --diff $(ECO)/diff.json \
+	  --lef $(TOP_CELL_LEFS) $(TOP_BANK_LEF) --output $@

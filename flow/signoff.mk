@@ -122,7 +122,7 @@ own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse 
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tests/scan/*.mk tests/xprop/*.mk tests/power_sim/*.mk))
 SIGNOFF_SIM_TARGETS ?= scan xprop power-sim
 # Reports that the run records beside the checks
-SIGNOFF_REPORT_TARGETS ?= worst-paths cell-usage-bank cell-usage-top picture drop-maps handoff
+SIGNOFF_REPORT_TARGETS ?= worst-paths cell-usage-bank cell-usage-top picture eco-picture drop-maps handoff
 
 # Sign-off
 # Recursive calls read the same make file and folders as this one.
@@ -144,7 +144,7 @@ PARALLEL_CHECKS := flat-timing worst-paths
 # top's stages
 ECO_CHECK_MAKE = $(SIGNOFF_MAKE) TOP=$(ECO_TOP) TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_TOP)/final.odb
 # Stage reports of release 1.3's top, which the ECO has not, and the ECO's difference against it
-TOP_ONLY_TARGETS := cell-usage-top eco-diff-refuse
+TOP_ONLY_TARGETS := cell-usage-top eco-diff-refuse eco-picture
 signoff:
 	rm -rf $(BANK) $(TOP) $(ECO) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(OWN_CHECKS)
 	mkdir -p $(OWN_CHECKS)
