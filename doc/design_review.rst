@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review of the plan added the cases
-R2-1 to R2-5. Each row gives the failing case, its severity, the fix now in
-:doc:`plan` and :doc:`interface`, and the test or run that covers it.
+R2-1 to R2-5. The cases E-1 to E-5 are the faults that the release 1.4 ECO
+(:doc:`plan`, Release 1.4 ECO) must avoid. Each row gives the failing case, its
+severity, the fix now in :doc:`plan` and :doc:`interface`, and the test or run
+that covers it.
 Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
 
 .. list-table::
@@ -150,3 +152,50 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        ``test_mode`` is high and is left out of the scan chains.
      - ``test=apb_test`` (test mode with ``scan_en`` toggling); the scan shift
        simulation
+   * - E-1
+     - The ECO edits the released RTL, bench or layout scripts, so ``make`` no
+       longer rebuilds release 1.3's database and the frozen start is not the
+       released layout.
+     - serious
+     - The RTL and bench changes are patches in ``eco/``, applied to a copy in
+       ``build/eco/src``. The ECO stage reads release 1.3's final database and
+       writes its own folder.
+     - The release 1.4 run record compares the rebuilt top with run r24
+       (cells, setup, hold and the final DEF's digest); sign-off's frozen check
+       against release 1.3's routed top
+   * - E-2
+     - A new register linked after a synchroniser's first stage, or across two
+       clock gates' subtrees without a lock-up latch, breaks the synchroniser
+       or the shift.
+     - serious
+     - A new register follows a register of its clock's ungated tree, never a
+       first stage, on that register's leaf and scan enable net. A new second
+       stage follows its own first stage.
+     - Sign-off's crossings check of ``lyndhurst_atc_eco``; the scan shift
+       simulation through all 36 chains of the ECO's netlist, whose trace
+       refuses a lock-up latch on the wrong clock or bypassed
+   * - E-3
+     - A netlist difference matched by net names wires new gates to the wrong
+       nets, because port buffers, scan, the clock tree and repair renamed the
+       routed netlist's nets.
+     - serious
+     - The difference matches only register, port and kept-cell names, and the
+       stage finds each start net by the pin that drives it.
+     - Sign-off's ``equiv`` (against the resynthesized patched RTL) and ``rtl``
+       checks and gate simulation of ``lyndhurst_atc_eco``
+   * - E-4
+     - The new checks come as a thirteenth bench run, past the twelve that
+       sign-off allows, or push the runs past 40 s.
+     - minor
+     - The checks are folded into the existing runs.
+     - Sign-off's ``design`` and ``bench`` checks of ``lyndhurst_atc_eco``, in
+       CI and in ``make signoff``
+   * - E-5
+     - Set conditions taken from the ``fill_*`` and ``inv_*`` ports load the
+       top's tightest inputs (``fill_va[24]`` at +8.58 ps of flat setup in
+       run r24).
+     - serious
+     - The sets come from the sequencer's registers, and the netlist difference
+       stops on a cone that reads a ``fill_*`` or ``inv_*`` port.
+     - ``make eco-diff-refuse`` (the difference refuses the ECO when the APB
+       inputs are kept free of loads); flat timing of the ECO's top
