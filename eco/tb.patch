@@ -1,8 +1,37 @@
 diff --git a/tb/atc_tb.sv b/tb/atc_tb.sv
-index 5df8b68..fc9d7f3 100644
+index 5df8b68..3e79670 100644
 --- a/tb/atc_tb.sv
 +++ b/tb/atc_tb.sv
-@@ -890,6 +890,215 @@ module atc_tb;
+@@ -36,6 +36,7 @@ module atc_tb;
+   localparam int MISS_READY = 0;
+   localparam int MISS_STALL = 1;
+   localparam int MISS_RANDOM = 2;
++  localparam int MISS_COUNTED = 3;
+ 
+   localparam bit [15:0] FENCE_CTX = 16'hfe5c;
+ 
+@@ -284,6 +285,7 @@ module atc_tb;
+   int inv_per_mille = 0;
+   int miss_mode = MISS_READY;
+   int miss_stall_left = 0;
++  int miss_credit = 0;
+   bit bank_fills_paused = 0;
+   int aimed_bank [4] = '{0, 1, 2, 3};
+   int fill_banks [4] = '{4, 5, 6, 7};
+@@ -543,6 +545,12 @@ module atc_tb;
+     case (miss_mode)
+       MISS_READY: miss_ready = 1'b1;
+       MISS_STALL: miss_ready = 1'b0;
++      MISS_COUNTED: begin
++        miss_ready = miss_credit > 0;
++        if (miss_ready && miss_valid) begin
++          miss_credit--;
++        end
++      end
+       default: begin
+         if (miss_stall_left > 0) begin
+           miss_stall_left--;
+@@ -890,6 +898,215 @@ module atc_tb;
      end
    endtask
  
@@ -218,7 +247,7 @@ index 5df8b68..fc9d7f3 100644
    // ---------------------------------------------------------------------------
    // Power states seen through STATUS
  
-@@ -1140,6 +1349,138 @@ module atc_tb;
+@@ -1140,6 +1357,138 @@ module atc_tb;
      wait_quiet();
    endtask
  
@@ -357,7 +386,7 @@ index 5df8b68..fc9d7f3 100644
  
    // ---------------------------------------------------------------------------
    // Hash of the bench against the package
-@@ -1363,6 +1704,7 @@ module atc_tb;
+@@ -1363,6 +1712,7 @@ module atc_tb;
      wait_quiet();
      invalidate(scope_inv(ctx2, 2'd2));
      fence();
@@ -365,7 +394,7 @@ index 5df8b68..fc9d7f3 100644
  
      // phase 1
      fill_region(ctx, va[0], pa[0] + 36'd3, perm_a, 3, 4);
-@@ -1428,6 +1770,12 @@ module atc_tb;
+@@ -1428,6 +1778,12 @@ module atc_tb;
      expect_miss(ctx, page_va(va[18], 3));
      wait_quiet();
  
@@ -378,15 +407,165 @@ index 5df8b68..fc9d7f3 100644
      // phase 2
      fill(2'd0, ctx, page_va(va[1], 5), other[1], perm_a);
      fill(2'd0, ctx, page_va(va[2], 6), pa[2] + 36'd7, perm_b);
-@@ -1608,6 +1956,7 @@ module atc_tb;
+@@ -1608,6 +1964,157 @@ module atc_tb;
        end
      end
      wait_quiet();
 +    expect_error_bits($realtime, 2'b00, "fills of sizes 0 to 2");
++    replacement_sweep();
++    giga_every_port();
++  endtask
++
++  // Replacement bits of every set of every bank. In each set, A and B take the empty ways and A extends, which
++  // leaves the bit alone, so C replaces A. D then replaces B. A refill of a 2 MB page plays the part of the
++  // extension.
++  task automatic replacement_sweep();
++    bit [15:0] ctx [4];
++    bit [56:0] base;
++    bit [56:0] region_va [8][256];
++    bit [35:0] region_page0 [8][256][4];
++    bit [56:0] page_va_of [8][64];
++    bit [35:0] page_phys [8][64][4];
++    bit [3:0] perm;
++    int order [4];
++    invalidate(scope_inv(16'(rand32()), 2'd2));
++    fence();
++    ctx[0] = test_ctx();
++    for (int i = 1; i < 4; i++) begin
++      ctx[i] = ctx[0] ^ 16'(i << 12);
++    end
++    while (ctx[0][15:14] == FENCE_CTX[15:14] && ctx[0][11:0] == FENCE_CTX[11:0]) begin
++      ctx[0] = test_ctx();
++      for (int i = 1; i < 4; i++) begin
++        ctx[i] = ctx[0] ^ 16'(i << 12);
++      end
++    end
++    perm = 4'h9;
++    base = 57'(rand64());
++    for (int b = 0; b < 8; b++) begin
++      for (int s = 0; s < 256; s++) begin
++        region_va[b][s] = aim_set({base[56:48] ^ 9'(s), 48'(rand64())}, ctx[0], b, s % 64, s / 64);
++        region_va[b][s][19:16] = 4'(random_below(15));
++        for (int e = 0; e < 4; e++) begin
++          region_page0[b][s][e] = 36'(rand64());
++        end
++      end
++      for (int t = 0; t < 64; t++) begin
++        page_va_of[b][t] = aim_set({~base[56:48] ^ 9'(t), 48'(rand64())}, ctx[0], b, t, 0);
++        for (int e = 0; e < 4; e++) begin
++          page_phys[b][t][e] = 36'(rand64());
++        end
++      end
++    end
++
++    // A and B, A extends, then C
++    order = '{0, 1, 0, 2};
++    for (int s = 0; s < 256; s++) begin
++      for (int step = 0; step < 4; step++) begin
++        for (int b = 0; b < 8; b++) begin
++          int e;
++          int k;
++          e = order[step];
++          k = step == 2 ? 1 : 0;
++          fill(2'd0, ctx[e], page_va(region_va[b][s], k), 36'(region_page0[b][s][e] + 36'(region_va[b][s][19:16]) + 36'(k)),
++               perm);
++        end
++      end
++    end
++    for (int t = 0; t < 64; t++) begin
++      for (int step = 0; step < 4; step++) begin
++        for (int b = 0; b < 8; b++) begin
++          fill(2'd1, ctx[order[step]], page_va_of[b][t], page_phys[b][t][order[step]], perm);
++        end
++      end
++    end
++    fence();
++
++    // C took A's way
++    for (int s = 0; s < 256; s++) begin
++      for (int b = 0; b < 8; b++) begin
++        expect_miss(ctx[0], page_va(region_va[b][s], 1));
++        expect_hit(ctx[1], region_va[b][s], region_pa(region_page0[b][s][1], region_va[b][s]), perm);
++        expect_hit(ctx[2], region_va[b][s], region_pa(region_page0[b][s][2], region_va[b][s]), perm);
++      end
++    end
++    for (int t = 0; t < 64; t++) begin
++      for (int b = 0; b < 8; b++) begin
++        expect_miss(ctx[0], page_va_of[b][t]);
++        expect_hit(ctx[1], page_va_of[b][t], page2m_pa(page_phys[b][t][1], page_va_of[b][t]), perm);
++        expect_hit(ctx[2], page_va_of[b][t], page2m_pa(page_phys[b][t][2], page_va_of[b][t]), perm);
++      end
++    end
++    wait_quiet();
++
++    // D takes B's way
++    for (int s = 0; s < 256; s++) begin
++      for (int b = 0; b < 8; b++) begin
++        fill(2'd0, ctx[3], region_va[b][s], 36'(region_page0[b][s][3] + 36'(region_va[b][s][19:16])), perm);
++      end
++    end
++    for (int t = 0; t < 64; t++) begin
++      for (int b = 0; b < 8; b++) begin
++        fill(2'd1, ctx[3], page_va_of[b][t], page_phys[b][t][3], perm);
++      end
++    end
++    fence();
++    for (int s = 0; s < 256; s++) begin
++      for (int b = 0; b < 8; b++) begin
++        expect_miss(ctx[1], region_va[b][s]);
++        expect_hit(ctx[2], region_va[b][s], region_pa(region_page0[b][s][2], region_va[b][s]), perm);
++        expect_hit(ctx[3], region_va[b][s], region_pa(region_page0[b][s][3], region_va[b][s]), perm);
++      end
++    end
++    for (int t = 0; t < 64; t++) begin
++      for (int b = 0; b < 8; b++) begin
++        expect_miss(ctx[1], page_va_of[b][t]);
++        expect_hit(ctx[2], page_va_of[b][t], page2m_pa(page_phys[b][t][2], page_va_of[b][t]), perm);
++        expect_hit(ctx[3], page_va_of[b][t], page2m_pa(page_phys[b][t][3], page_va_of[b][t]), perm);
++      end
++    end
++    wait_quiet();
++  endtask
++
++  // Every 1 GB entry hits on every port, and a lookup one context or VA bit away misses there
++  task automatic giga_every_port();
++    bit [15:0] ctx;
++    bit [56:0] va [16];
++    bit [35:0] phys [16];
++    bit [3:0] perm [16];
++    invalidate(scope_inv(16'(rand32()), 2'd2));
++    fence();
++    ctx = test_ctx();
++    for (int i = 0; i < 16; i++) begin
++      va[i] = 57'(rand64());
++      va[i][56:49] = 8'(i * 29 + 3);
++      phys[i] = 36'(rand64());
++      perm[i] = 4'(rand32());
++      fill(2'd2, ctx, va[i], phys[i], perm[i]);
++    end
++    fence();
++    for (int p = 0; p < 4; p++) begin
++      for (int i = 0; i < 16; i++) begin
++        expect_port = p;
++        expect_hit(ctx, va[i], giga_pa(phys[i], va[i]), perm[i]);
++        for (int j = 30; j < 57; j++) begin
++          bit [56:0] near;
++          near = va[i];
++          near[j] = !near[j];
++          expect_port = p;
++          expect_miss(ctx, near);
++        end
++        for (int j = 0; j < 16; j++) begin
++          expect_port = p;
++          expect_miss(ctx ^ 16'(1 << j), va[i]);
++        end
++      end
++      wait_quiet();
++    end
    endtask
  
    function automatic bit [56:0] in_giga(bit [56:0] va, int page);
-@@ -1746,6 +2095,32 @@ module atc_tb;
+@@ -1746,6 +2253,32 @@ module atc_tb;
      expect_miss(ctx, page_va(va[2], 3));
      expect_miss(ctx, giga_va[1]);
      wait_quiet();
@@ -419,7 +598,105 @@ index 5df8b68..fc9d7f3 100644
  
      // phase 4: ranges at the edges of 1 GB pages, the last one wrapping at the top of the space
      edge_start = '{14'h3ff0, 14'h3fff, 14'h0000, 14'h0001, 14'h3ff0, 14'h3fff};
-@@ -2122,7 +2497,7 @@ module atc_tb;
+@@ -1997,6 +2530,88 @@ module atc_tb;
+     expect_miss(ctx, giga_va[1]);
+     wait_quiet();
+     power_up();
++    range_start_sweep();
++  endtask
++
++  // An entry aimed at a bank, in the pages of VA[high-1:low] above base, any one of them set
++  function automatic bit aim_below(bit [56:0] base, int low, int high, bit [15:0] ctx, int bank, output bit [56:0] va);
++    bit [56:0] between;
++    between = (57'(1) << high) - (57'(1) << low);
++    for (int attempt = 0; attempt < 32; attempt++) begin
++      va = base | (57'(rand64()) & between);
++      va[19:16] = 4'(rand32());
++      if (high >= 24) begin
++        va = aim_bank(va, ctx, bank);
++      end
++      if (int'(hash_bank(ctx, va)) == bank && ((va ^ base) & ~between & ~57'hf_ffff) == '0 && (va & between) != '0) begin
++        return 1;
++      end
++    end
++    return 0;
++  endfunction
++
++  // Entries just below a range, in every bank and way: the range starts at a page with VA bit n set and the
++  // entries have bit n clear, the same bits above, and any bits below. None of them may be removed.
++  task automatic range_start_sweep();
++    bit [15:0] ctx;
++    bit [56:0] first;
++    bit [56:0] region_va [8][2];
++    bit [56:0] page_va_of [8][2];
++    bit [35:0] region_phys [8][2];
++    bit [35:0] page_phys [8][2];
++    bit [3:0] perm;
++    bit region_used [8];
++    bit page_used [8];
++    int flip;
++    invalidate(scope_inv(16'(rand32()), 2'd2));
++    fence();
++    for (int n = 21; n < 57; n++) begin
++      for (int order = 0; order < 2; order++) begin
++        ctx = test_ctx();
++        first = 57'(rand64()) & ~((57'(2) << n) - 57'(1));
++        first[n] = 1'b1;
++        perm = 4'(rand32());
++        flip = n == 56 ? 55 : 56;
++        for (int b = 0; b < 8; b++) begin
++          region_used[b] = aim_below(first & ~(57'(1) << n), 20, n, ctx, b, region_va[b][0]);
++          page_used[b] = n > 21 && aim_below(first & ~(57'(1) << n), 21, n, ctx, b, page_va_of[b][0]);
++          region_va[b][1] = region_va[b][0];
++          region_va[b][1][flip] = !region_va[b][1][flip];
++          page_va_of[b][1] = page_va_of[b][0];
++          page_va_of[b][1][flip] = !page_va_of[b][1][flip];
++          for (int e = 0; e < 2; e++) begin
++            region_phys[b][e] = 36'(rand64());
++            page_phys[b][e] = 36'(rand64());
++          end
++          for (int e = 0; e < 2; e++) begin
++            if (region_used[b]) begin
++              fill(2'd0, ctx, region_va[b][e ^ order], region_phys[b][e ^ order], perm);
++            end
++            if (page_used[b]) begin
++              fill(2'd1, ctx, page_va_of[b][e ^ order], page_phys[b][e ^ order], perm);
++            end
++          end
++        end
++        invalidate(range_inv(ctx, first, 33));
++        wait_quiet();
++        for (int b = 0; b < 8; b++) begin
++          for (int e = 0; e < 2; e++) begin
++            if (region_used[b]) begin
++              expect_hit(ctx, region_va[b][e], {region_phys[b][e], 16'h0000}, perm);
++            end
++            if (page_used[b]) begin
++              bit [56:0] look;
++              look = page_va_of[b][e];
++              look[20:16] = region_va[b][e][20:16] ^ 5'h01;
++              expect_hit(ctx, look, page2m_pa(page_phys[b][e], look), perm);
++            end
++          end
++        end
++        wait_quiet();
++        invalidate(scope_inv(ctx, 2'd1));
++      end
++    end
++    fence();
+   endtask
+ 
+   // Power-down and power-up over APB, lookups in every phase
+@@ -2103,6 +2718,8 @@ module atc_tb;
+   endtask
+ 
+   task automatic run_rail_loss();
++    bit [15:0] ctx;
++    bit [56:0] busy_va [3];
+     start_block();
+     make_universe();
+     strict_order = 0;
+@@ -2122,7 +2739,7 @@ module atc_tb;
      // ERR_CLR holds the flag clear
      apb_write(ADDR_CTRL, 32'h3);
      #50;
@@ -428,7 +705,43 @@ index 5df8b68..fc9d7f3 100644
      apb_write(ADDR_CTRL, 32'h1);
      #50;
      expect_register(ADDR_STATUS, 32'h0000_0300, 32'h0);
-@@ -2146,6 +2521,7 @@ module atc_tb;
+@@ -2137,6 +2754,35 @@ module atc_tb;
+     wait_banks_on(1'b1);
+     bank_fills_paused = 0;
+     wait_cycles(600);
++
++    // losses while every place of every port holds a hit queued behind fills in three banks
++    for (int round = 0; round < 4; round++) begin
++      stop_traffic();
++      wait_quiet();
++      miss_mode = MISS_READY;
++      ctx = test_ctx();
++      for (int b = 0; b < 3; b++) begin
++        busy_va[b] = aim_bank(57'(rand64()), ctx, 3 + b);
++        fill(2'd1, ctx, busy_va[b], 36'(rand64()), 4'h7);
++      end
++      fence();
++      for (int p = 0; p < 4; p++) begin
++        fill_banks[p] = 3 + p % 2;
++        for (int i = 0; i < 64; i++) begin
++          look_queue[p].push_back(plain_lookup(ctx, {busy_va[i % 3][56:21], 21'(rand32())}));
++        end
++      end
++      fill_mode = FILL_AIMED;
++      fill_percent = 100;
++      wait_cycles(50 + 5 * round);
++      $display("- lookups held at the loss: %0d %0d %0d %0d", scoreboard.port_pending(0), scoreboard.port_pending(1),
++               scoreboard.port_pending(2), scoreboard.port_pending(3));
++      rail_loss_event();
++      stop_traffic();
++      wait_banks_on(1'b1);
++      bank_fills_paused = 0;
++    end
++    wait_quiet();
+   endtask
+ 
+   // rst_n and presetn alone, together, in mid-traffic and across APB transfers
+@@ -2146,6 +2792,7 @@ module atc_tb;
      bit slverr;
      bit done;
      longint release_edge;
@@ -436,7 +749,7 @@ index 5df8b68..fc9d7f3 100644
  
      // random start state, then both resets together
      wait_cycles(20);
-@@ -2163,8 +2539,13 @@ module atc_tb;
+@@ -2163,8 +2810,13 @@ module atc_tb;
      inv_per_mille = 8;
      wait_cycles(500);
  
@@ -450,7 +763,7 @@ index 5df8b68..fc9d7f3 100644
      assert_core_reset();
      #(CORE_RESET_CYCLES * period_ns);
      for (int p = 0; p < 4; p++) begin
-@@ -2183,10 +2564,23 @@ module atc_tb;
+@@ -2183,10 +2835,23 @@ module atc_tb;
      if (last_fill_edge <= release_edge || last_inv_edge <= release_edge) begin
        scoreboard.error("no fill or invalidation taken in the first cycles after rst_n");
      end
@@ -474,7 +787,7 @@ index 5df8b68..fc9d7f3 100644
      // presetn alone, in each cycle of a CTRL write and the cycle after it
      for (int phase = 0; phase < 4; phase++) begin
        fork
-@@ -2209,6 +2603,10 @@ module atc_tb;
+@@ -2209,6 +2874,10 @@ module atc_tb;
      expect_register(ADDR_ID, 32'hffff_ffff, ID_VALUE);
      expect_register(ADDR_STATUS, 32'h0000_0307, 32'h3);
  
@@ -485,7 +798,7 @@ index 5df8b68..fc9d7f3 100644
      // presetn with the banks off powers them up
      power_down();
      apb_reset_pulse();
-@@ -2235,8 +2633,15 @@ module atc_tb;
+@@ -2235,8 +2904,15 @@ module atc_tb;
      wait_cycles(300);
  
      // both together in mid-traffic
@@ -501,7 +814,61 @@ index 5df8b68..fc9d7f3 100644
      wait_banks_on();
      bank_fills_paused = 0;
      wait_cycles(500);
-@@ -2375,10 +2780,12 @@ module atc_tb;
+@@ -2269,6 +2945,7 @@ module atc_tb;
+         scoreboard.error($sformatf("port %0d is ready with 16 misses held", p));
+       end
+     end
++
+     scoreboard.latency_limit = 0;
+     miss_mode = MISS_READY;
+     wait_cycles(300);
+@@ -2284,6 +2961,45 @@ module atc_tb;
+     fill_percent = 60;
+     inv_per_mille = 5;
+     wait_cycles(2000);
++
++    // every place held by a miss again
++    stop_traffic();
++    miss_mode = MISS_READY;
++    wait_quiet();
++    miss_mode = MISS_STALL;
++    scoreboard.latency_limit = 8;
++    look_mode = LOOK_MISSES;
++    look_percent = 100;
++    wait_cycles(300);
++
++    // one miss at a time: each frees one place, which one lookup of its port takes
++    miss_mode = MISS_COUNTED;
++    for (int i = 0; i < 96; i++) begin
++      longint earlier [4];
++      longint gained;
++      int waited;
++      earlier = look_transfers;
++      miss_credit = 1;
++      waited = 0;
++      while (miss_credit > 0 && waited < 100) begin
++        @(posedge clk);
++        waited++;
++      end
++      if (miss_credit > 0) begin
++        scoreboard.error("no miss offered while 64 misses are held");
++        miss_credit = 0;
++      end
++      wait_cycles(16);
++      gained = 0;
++      for (int p = 0; p < 4; p++) begin
++        gained += look_transfers[p] - earlier[p];
++      end
++      if (gained != 1) begin
++        scoreboard.error($sformatf("%0d lookups taken after one held miss left, not 1", gained));
++      end
++    end
++    scoreboard.latency_limit = 0;
++    miss_mode = MISS_READY;
+   endtask
+ 
+   // One port streams into one bank
+@@ -2375,10 +3091,12 @@ module atc_tb;
    task automatic run_apb_test();
      bit [31:0] data;
      bit [11:0] unmapped [5];
@@ -515,7 +882,7 @@ index 5df8b68..fc9d7f3 100644
      apb_write(ADDR_CTRL, 32'h3);
      expect_register(ADDR_CTRL, 32'h3, 32'h3);
      apb_write(ADDR_CTRL, 32'h1);
-@@ -2386,7 +2793,7 @@ module atc_tb;
+@@ -2386,7 +3104,7 @@ module atc_tb;
      apb_write(ADDR_ID, 32'h0);
      expect_register(ADDR_ID, 32'hffff_ffff, ID_VALUE);
      apb_write(ADDR_STATUS, 32'hffff_ffff);
@@ -524,7 +891,7 @@ index 5df8b68..fc9d7f3 100644
      unmapped = '{12'h00c, 12'h010, 12'h100, 12'h800, 12'hffc};
      foreach (unmapped[i]) begin
        apb_read(unmapped[i], data, 1'b1);
-@@ -2397,6 +2804,62 @@ module atc_tb;
+@@ -2397,6 +3115,62 @@ module atc_tb;
      end
      expect_register(ADDR_CTRL, 32'h3, 32'h1);
  
@@ -587,7 +954,7 @@ index 5df8b68..fc9d7f3 100644
      // lookups still work
      make_universe();
      strict_order = 0;
-@@ -2449,6 +2912,29 @@ module atc_tb;
+@@ -2449,6 +3223,29 @@ module atc_tb;
      wait_cycles(500);
    endtask
  
@@ -617,7 +984,7 @@ index 5df8b68..fc9d7f3 100644
    task automatic run_random(input bit with_power);
      start_block();
      make_universe();
-@@ -2459,13 +2945,13 @@ module atc_tb;
+@@ -2459,13 +3256,13 @@ module atc_tb;
      fill_mode = FILL_RANDOM;
      fill_percent = 60;
      inv_per_mille = 10;
@@ -633,7 +1000,7 @@ index 5df8b68..fc9d7f3 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2531,6 +3017,7 @@ module atc_tb;
+@@ -2531,6 +3328,7 @@ module atc_tb;
      scoreboard.latency_limit = 0;
      wait_quiet();
      scoreboard.final_check();
