@@ -292,17 +292,18 @@ clock is low and adds no shift cycle.
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS in run r24), every one of the
-project's own checks passes, and nothing is pending. The margins that chip
+Release 1.4 is signed off (SIGNOFF PASS on the partition, on release 1.3's
+top and on the ECO's top in run r26), every one of the project's own checks
+passes on the ECO's top, and nothing is pending. The margins that chip
 integration should know:
 
-* Flat setup over both levels keeps 7.2 ps in ``func`` at SS, on the clock
+* Flat setup over both levels keeps 8.4 ps in ``func`` at SS, on the clock
   gating check from ``miss_ready`` to the miss arbiter's output gate, with the
-  fill inputs' paths to the bank hash next at 8.6 ps. A chip-level change that
+  fill inputs' paths to the bank hash next at 9.9 ps. A chip-level change that
   slows the ``clk`` pin's arrival at the partitions against the top's
   registers, or a later arrival on these inputs than their 470 ps budget,
   would use it up.
 * Flat hold keeps 8.6 ps at FF, on a scan link inside a result buffer
-  (``runs/r24_release_1_3.rst``). A clock skew that the chip adds between the
+  (``runs/r26_release_1_4.rst``). A clock skew that the chip adds between the
   ``clk`` pin and the block's tree does not reach it, since both registers
   hang on the block's own tree.

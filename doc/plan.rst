@@ -622,8 +622,10 @@ The ECO stage (``flow/eco``) works from the patched RTL's synthesis:
 The netlist difference holds 44 cells, 7 registers (``fill_write_seen``,
 ``fill_err``, ``inv_err`` and two 2-stage synchronisers) and 37 gates. The new
 cones join registers in the south strip, where the fill queue and the APB
-registers sit, to the sticky bits, which find room only in the spine, up to
-100 um away. Repair buffers such nets, about one buffer for every two new nets.
-The frozen check's goals are therefore ``cells_moved`` = 0, ``cells_removed``
-at most the 2 freed gates, and ``cells_added`` at most 64, the 44 cells and up
-to 20 buffers for the 44 new nets.
+registers sit, with the core's copy of ERR_CLR and reset in the spine, up to
+100 um away, and the sticky bits sit between them. Repair buffers such nets,
+and it needed 16 buffers for the 44 new nets in run r25. The frozen check's
+goals are therefore ``cells_moved`` = 0, ``cells_removed`` at most the 2
+freed gates, and ``cells_added`` at most 64: the 44 cells and up to 20
+buffers, which leaves room for a few more long nets if the new cells land
+elsewhere, and no room for logic that the change does not need.

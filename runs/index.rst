@@ -420,6 +420,56 @@ The records below the table give the cause and the fix.
      - 0
      - 50,105
      - 8,381
+   * - r25
+     - top
+     - release 1.4 ECO trials: cells placed in fill, no repair
+     - -1.6
+     - -1.6
+     - +8.7
+     - 2
+     - 0
+     - 50,147
+     - 8,386
+   * - r25
+     - top
+     - release 1.4 ECO: legalized, repair on the new nets, full global route
+     - +25.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 50,163
+     - 8,387
+   * - r26
+     - bank
+     - sign-off of release 1.4
+     - +38.5 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 20,457
+     - 3,263
+   * - r26
+     - top
+     - release 1.3's top rebuilt; sign-off
+     - +24.0 (sign-off)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 50,105
+     - 8,381
+   * - r26
+     - top
+     - ECO of release 1.4; sign-off
+     - +21.4 (sign-off)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 50,163
+     - 8,387
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -430,6 +480,7 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r15_top_clock_balance`, :doc:`r16_spine_grid`,
 :doc:`r17_release_candidate`, :doc:`r18_top_closure`,
 :doc:`r19_signoff_density`, :doc:`r20_release_1_1`, :doc:`r21_release_1_1`,
-:doc:`r22_release_1_2`, :doc:`r23_hold_setup_margin`, :doc:`r24_release_1_3`.
+:doc:`r22_release_1_2`, :doc:`r23_hold_setup_margin`, :doc:`r24_release_1_3`,
+:doc:`r25_eco_stage`, :doc:`r26_release_1_4`, :doc:`r27_eco_mutants`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.
