@@ -553,6 +553,11 @@ that the crossings check could pass on ``rst_n`` and ``presetn``. The whole
 testbench, coverage and mutants were run again on it, and the synthesized top
 was proved equivalent to the changed RTL.
 
+Release 1.4 changes the specification: a fill or invalidation with a reserved
+code now sets a sticky STATUS bit (FILL_ERR, INV_ERR). That change is the reason
+for release 1.4's functional ECO, described below, and the frozen RTL itself
+stays as it is.
+
 
 Release 1.4 ECO
 ---------------
