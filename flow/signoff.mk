@@ -142,7 +142,8 @@ CHECK_JOBS ?= 4
 PARALLEL_CHECKS := flat-timing worst-paths
 # The ECO's top stands in for the top in the checks; its database must not be built again by the
 # top's stages
-ECO_CHECK_MAKE = $(SIGNOFF_MAKE) TOP=$(ECO_TOP) TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_TOP)/final.odb
+ECO_CHECK_MAKE = $(SIGNOFF_MAKE) TOP=$(ECO_TOP) TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) XPROP_FILE_LIST=$(ECO_SRC)/tb/atc_tb.f \
+  -o $(ECO_TOP)/final.odb
 # Stage reports of release 1.3's top, which the ECO has not, and the ECO's difference against it
 TOP_ONLY_TARGETS := cell-usage-top eco-diff-refuse eco-picture
 signoff:

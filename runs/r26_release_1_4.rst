@@ -216,8 +216,11 @@ Weaknesses
   clock trees only by seven new sinks on existing leaves, three of them on
   ``clk``, and the reroute of those leaves' nets. Its cause was not traced further, so a small layout
   change can move the tightest input checks by about 2 ps either way.
-* The four-state reset check's RTL run reads release 1.3's RTL, not the
-  patched copy; its netlist run reads the ECO's netlist.
+* The four-state reset check's RTL run read release 1.3's RTL, not the
+  patched copy; its netlist run read the ECO's netlist. After this run the
+  ECO's checks give the RTL run the patched copy's file list, and run by hand
+  that way it passes (1,500 core, 142 APB and 453 bank cycles); no whole
+  ``make signoff`` has run it yet.
 
 What was not run
 ----------------

@@ -4,6 +4,9 @@ XPROP_DIR ?= build/xprop
 XPROP_TOP_NETLIST ?= $(TOP)/final.v
 XPROP_BANK_NETLIST ?= $(BANK)/final.v
 XPROP_BENCH := tb/atc_regulator.sv tests/xprop/atc_xprop_tb.sv
+# The RTL run reads the testbench's file list without the bench's own files
+XPROP_FILE_LIST ?= tb/atc_tb.f
+XPROP_BENCH_ONLY := tb/atc_ref_model.sv tb/atc_scoreboard.sv tb/atc_regulator.sv tb/atc_tb.sv
 
 # $(call xprop_run,FOLDER,SOURCES) passes on a clean exit with XPROP PASS
 xprop_run = ( $(FOUR_STATE_SIM) +incdir+tests/xprop $(XPROP_BENCH) $(2) --top atc_xprop_tb > $(1)/xprop.log 2>&1; \
@@ -16,7 +19,7 @@ xprop: xprop-rtl xprop-netlist xprop-reset-dropped
 xprop-rtl:
 	@test -n "$(FOUR_STATE_SIM)" || { echo "FOUR_STATE_SIM is not set: include the tools make file"; exit 1; }
 	@rm -rf $(XPROP_DIR)/rtl && mkdir -p $(XPROP_DIR)/rtl
-	@$(call xprop_run,$(XPROP_DIR)/rtl,$(filter rtl/% tb/models/%,$(shell cat tb/atc_tb.f)))
+	@$(call xprop_run,$(XPROP_DIR)/rtl,$(filter-out $(addprefix %/,$(notdir $(XPROP_BENCH_ONLY))),$(shell cat $(XPROP_FILE_LIST))))
 
 xprop-netlist:
 	@test -n "$(FOUR_STATE_SIM)" || { echo "FOUR_STATE_SIM is not set: include the tools make file"; exit 1; }
