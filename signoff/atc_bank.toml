@@ -27,9 +27,10 @@ def = "$bank_build/final.def"
 gds = "$bank_build/final.gds"
 
 # Partition budgets: the top keeps 550 ps before each input and 650 ps after each output in func,
-# and 4 ns of the 10 ns shift clock. Each input group's minimum is the earliest arrival that
-# release 1.4's flat timing measured from the top, less 10 ps (flow/sdc/atc_bank_inputs.txt and
-# doc/plan.rst, Boundary timing). The first row that names a port binds, as in that table.
+# and 4 ns of the 10 ns shift clock. Each input group's minimum is the earliest arrival that flat
+# timing measured from the top over every top layout of runs r26 to r31, less 10 ps
+# (flow/sdc/atc_bank_inputs.txt and doc/plan.rst, Boundary timing). The first row that names a port
+# binds, as in that table.
 [[timing.port]]
 name = ["lk_valid*"]
 modes = ["func"]
@@ -53,12 +54,12 @@ input_ns = [0.009, 4.0]
 [[timing.port]]
 name = ["lk_ctx*"]
 modes = ["func"]
-input_ns = [0.016, 0.550]
+input_ns = [0.001, 0.550]
 
 [[timing.port]]
 name = ["lk_ctx*"]
 modes = ["scan_shift"]
-input_ns = [0.016, 4.0]
+input_ns = [0.001, 4.0]
 
 [[timing.port]]
 name = ["lk_va*"]
@@ -93,12 +94,12 @@ input_ns = [-0.012, 4.0]
 [[timing.port]]
 name = ["op_kind*"]
 modes = ["func"]
-input_ns = [0.043, 0.550]
+input_ns = [0.029, 0.550]
 
 [[timing.port]]
 name = ["op_kind*"]
 modes = ["scan_shift"]
-input_ns = [0.043, 4.0]
+input_ns = [0.029, 4.0]
 
 [[timing.port]]
 name = ["op_ctx*"]
@@ -113,12 +114,12 @@ input_ns = [0.007, 4.0]
 [[timing.port]]
 name = ["op_pages*"]
 modes = ["func"]
-input_ns = [0.020, 0.550]
+input_ns = [0.005, 0.550]
 
 [[timing.port]]
 name = ["op_pages*"]
 modes = ["scan_shift"]
-input_ns = [0.020, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = ["op_perm*"]
@@ -163,12 +164,12 @@ input_ns = [-0.004, 4.0]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.036, 0.550]
+input_ns = [0.031, 0.550]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["scan_shift"]
-input_ns = [0.036, 4.0]
+input_ns = [0.031, 4.0]
 
 [[timing.port]]
 name = ["scan_in*"]
