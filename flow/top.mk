@@ -74,11 +74,14 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 top-route: $(TOP)/route.odb
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/top/route.tcl flow/top/report.tcl $(TOP_SHARED)
+	@$(STAMP) $@ $< flow/top/route.tcl flow/top/route_wires.tcl flow/top/route_layers.tcl flow/top/report.tcl $(TOP_SHARED)
 
+# Two sessions: the first global route and the repairs on it, then the full route of the result
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/route.tcl,$(TOP)/route.log)
 	python3 flow/scripts/check_log.py $(TOP)/route.log
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/route_wires.tcl,$(TOP)/route_wires.log)
+	python3 flow/scripts/check_log.py $(TOP)/route_wires.log
 
 # Repair on extracted wires
 top-repair: $(TOP)/repair.odb

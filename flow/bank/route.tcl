@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/atc_bank.sdc
 set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
+source flow/common/route_markers.tcl
 set_dont_use $kit_dont_use
 set signal_layers M2-M6
 set_routing_layers -signal $signal_layers -clock M4-M6
@@ -17,6 +18,7 @@ set_routing_layers -signal $signal_layers -clock M4-M6
 # keeps some room for the cells' own pin access.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M6 0.2
+clear_route_markers
 global_route -congestion_report_file $build/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
@@ -43,6 +45,7 @@ global_connect
 # The router writes no report when nothing overflows, so the last global route's report starts
 # empty and an empty one means no overflow.
 file delete -force $build/route.congestion.rpt
+clear_route_markers
 global_route -congestion_report_file $build/route.congestion.rpt
 if {![file exists $build/route.congestion.rpt]} {
   close [open $build/route.congestion.rpt w]

@@ -15,6 +15,7 @@ read_sdc flow/sdc/lyndhurst_atc.sdc
 source flow/top/modes.tcl
 read_mode func
 source flow/common/rc.tcl
+source flow/common/route_markers.tcl
 set_dont_use $kit_dont_use
 keep_port_buffers
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -389,6 +390,7 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_connect
+clear_route_markers
 global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
 detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter 64 -verbose 0
 

@@ -1,4 +1,5 @@
-# Top routing: global route, repair, antennas and detailed route on M2 to M7
+# Top routing, first session: global route, setup and hold repair on its wires, and legal places for
+# the repair's cells. flow/top/route_wires.tcl routes the result.
 set build $::env(TOP_BUILD)
 set ::env(FLOW_CORNERS) {slow fast}
 source flow/top/read_views.tcl
@@ -8,29 +9,16 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/lyndhurst_atc.sdc
 set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
+source flow/common/route_markers.tcl
 set_dont_use $kit_dont_use
 # Every port keeps its own buffer, which sign-off asks for, through every repair
 keep_port_buffers
-set_routing_layers -signal M2-M7 -clock M5-M7
+source flow/top/route_layers.tcl
 
 # Global route
-# The spine's east-west wiring is the crowded part, on M2, M4 and M6. M2 keeps room for the cells'
-# own pin access, and M3 and M5 for the vias that reach M2 and M4. M4, M6 and M7 hold no pins, and
-# detailed routing cleared the r08 layout with no violation where global routing had counted 1,004
-# tracks of overflow at a fifth of each layer held back. Run r17, with a tenth held back on those
-# layers and 30% on M2, still counted 26 tracks over, one track in each of 25 gcells, every one with
-# free tracks, and detailed routing then finished with no violation. Those gcells lie in the columns
-# of the spine's M5 straps, 10.8 um apart, whose via stacks down to the rails take an M4 track at
-# every rail (see pdn.tcl). M4, M6 and M7 now keep a twentieth, and M2, at the spine's 30% or so of
-# cell area, a fifth. With these the first full route of r20 left no overflow; the track over that
-# r20 reported came from the incremental update after hold repair (see below). The route stops on
-# any overflow that leaves no free track, and make route-overflow fails on any other.
-set_global_routing_layer_adjustment M2 0.2
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
-global_route -congestion_report_file $build/route.congestion.rpt
+# Its overflow goes to a report of its own; the route of the second session writes the stage's.
+clear_route_markers
+global_route -congestion_report_file $build/route_first.congestion.rpt
 estimate_parasitics -global_routing
 # Setup reads worse on global routes than on the extracted wires to come, and a full resize here
 # speeds up the short paths too, which then cost thousands of hold buffers. Setup repair therefore
@@ -62,35 +50,4 @@ unset_path_exceptions -hold -to $scan_inputs
 read_mode free
 detailed_placement
 global_connect
-# The hold buffers and the cells that detailed placement moved are routed by a second full global
-# route, not an incremental one. An incremental update reroutes only the changed nets and those
-# around the overflow they make, in a few passes, and in run r20 it left one track of overflow
-# where the first full route had left none; a full route negotiates every net again.
-# The router writes no report when nothing overflows, so the last global route's report starts
-# empty and an empty one means no overflow.
-file delete -force $build/route.congestion.rpt
-global_route -congestion_report_file $build/route.congestion.rpt
-if {![file exists $build/route.congestion.rpt]} {
-  close [open $build/route.congestion.rpt w]
-}
-
-# Antennas
-# The kit's LEF states no antenna rules, so this finds nothing today; it stays for a kit that does.
-repair_antennas
-check_antennas
-
-estimate_parasitics -global_routing
-set stage global_route
-source flow/top/report.tcl
-write_db $build/global_route.odb
-write_def $build/global_route.def
-
-# Detailed route
-detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 0
-
-write_db $build/route.odb
-write_def $build/route.def
-
-extract_for_timing -ext_model_file $kit_dir/rcx_patterns.rules
-set stage route
-source flow/top/report.tcl
+write_db $build/route_placed.odb
