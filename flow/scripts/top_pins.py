@@ -87,15 +87,22 @@ def main():
             unknown.append(bit)
         else:
             groups.setdefault(group, []).append(bit)
-    # Handshake pins (valid, ready) lead their interface, so that the two stand side by side
-    for group in groups:
-        groups[group].sort(key=lambda bit: "[" in bit)
     if unknown:
         sys.exit(f"top_pins: no interface for {', '.join(unknown[:10])}")
 
     places = []
     north = spans(groups, NORTH, EDGE_MARGIN, width - EDGE_MARGIN - 2 * CLOCK_INSET)
     south = spans(groups, SOUTH, EDGE_MARGIN, width - EDGE_MARGIN)
+    # Handshake pins (an interface's single bits: valid, ready and the like) stand side by side at one
+    # end of their interface's stretch. On the north edge that is the west end. On the south edge it
+    # is the end nearer the middle of the die: fill_valid and miss_ready enable the clock gates of the
+    # fill entries and of the miss queues, which lay 0 to 40 um from the east end of their stretches
+    # in four trial layouts of the top (run r32), where the sequencer and the arbiter meet the spine,
+    # and 40 to 180 um from the west end, where these pins stood until then. A gate's enable has the
+    # input budget less the gate's early clock, and the fill gates missed setup by up to 28 ps.
+    for group in groups:
+        toward_middle = group in south and sum(south[group]) / 2 < width / 2
+        groups[group].sort(key=lambda bit: ("[" in bit) != toward_middle)
     for name in NORTH:
         places.append((name, "top", *north[name]))
     for name in SOUTH:
