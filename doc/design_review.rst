@@ -219,7 +219,7 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - serious
      - Every input of every copy is held to its group's minimum in flat timing.
      - ``make port-budgets`` in ``make signoff``, and
-       ``make port-budgets-refuse`` (a table with one port 10 ps ahead of its
+       ``make port-budgets-refuse`` (a table with one port 4 ps ahead of its
        minimum), in CI
    * - H-2
      - A budget measured from the clock pin, at one corner or on one copy, which
@@ -263,3 +263,30 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        limit.
      - The own ``clock-tree`` check, which counts every memory clock pin of
        both levels in flat timing
+   * - H-7
+     - Budgets taken from one layout of the top, which the next layout of the
+       top undercuts: a register that drives a group through one gate can be
+       placed beside any copy.
+     - serious
+     - Each minimum is the earliest arrival over every top layout measured so
+       far, less 10 ps, and the port check holds each release to it.
+     - ``make port-budgets`` in run r33; run r31's refused layout and the
+       table of run r32
+   * - H-8
+     - An input that enables a clock gate enters far from the gate: its path
+       has the input budget less the gate's early clock, and the top's
+       placement, with ideal clocks, does not see it.
+     - serious
+     - The south edge's handshake pins stand at the end of their stretch
+       nearer the die's middle, beside the fill and miss gates.
+     - Top sign-off ``slack`` and flat timing at SS in run r33; trials t23 to
+       t31 of run r32
+   * - H-9
+     - A global route's report holds an earlier route's markers, or a second
+       full route in the session of the first leaves overflow that a route of
+       its own would not.
+     - minor
+     - Each route stage clears the old markers before its route, and the top's
+       second full route runs in a session of its own.
+     - ``make route-overflow`` on both levels in run r33, and
+       ``make route-overflow-refuse`` in CI

@@ -199,7 +199,11 @@ Pins
 
 Every signal pin is on M5 along the north and south edges, except the test
 ports, which are on M4 on the west edge beside the spine. The east edge has no
-pin.
+pin. Within an interface's stretch the single-bit pins (valid, ready and the
+like) stand together: at the west end on the north edge, and on the south edge
+at the end nearer the die's middle, so ``fill_valid`` and ``fill_ready`` at
+x = 151.3 and 152.7 um and ``miss_valid`` and ``miss_ready`` at 235.1 and
+236.5 um. Release 1.5 moved these four from the west ends of their stretches.
 
 .. list-table::
    :header-rows: 1

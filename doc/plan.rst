@@ -357,11 +357,26 @@ The spine holds some 30% of cell area, and the placer aims at a density of 0.6.
 At 0.5 it spread the spine's mux logic and setup improved, but registers, hold
 and clock buffers moved into the north strip, the farthest part from the
 ``VDD_AON`` bumps, whose drop then failed the top's 2% (run r19). Global routing
-holds back 20% of M2 for the cells' pin access, 15% of M3 and M5 for the vias
-to M2 and M4, and 5% of M4, M6 and M7, which hold no pins (run r18). After hold
-repair the top is routed globally in full a second time: an incremental update
-of the changed nets left one track of overflow in run r20, and the full route
-none (run r21).
+holds back 20% of M2 for the cells' pin access and 15% of M3 and M5 for the vias
+to M2 and M4. M4, M6 and M7 hold no pins and keep nothing back: the 5% held back
+on them from run r18 left one track over in a few gcells of the M5 strap
+columns, where the via stacks already take M4 tracks (run r32). After hold
+repair the top is routed globally in full a second time, in a session of its
+own: an incremental update of the changed nets left one track of overflow in
+run r20, and a full route started in the session of the first route and the
+repairs left 1 to 5 tracks where a session of its own left none on the same
+placements (run r32). Each route stage clears the database's old global-route
+markers first, which the router would otherwise write into the new route's
+report (run r31).
+
+On the south edge an interface's single-bit pins (valid, ready and the like)
+stand together at the end of its stretch nearer the die's middle, and on the
+north edge at the west end. ``fill_valid`` and ``miss_ready`` enable the clock
+gates of the fill entries and of the miss queues, whose clocks arrive 50 to
+200 ps ahead of the registers that the input budgets count from, and those
+gates lay at the east end of their interfaces' stretches in every trial
+layout. From the west end, ``fill_valid``'s path missed setup by up to 28 ps
+(run r32).
 
 Power
 -----
@@ -401,8 +416,9 @@ Routed again without the stacks, r13's spine left 3 tracks of overflow in place
 of 37. The spine lies under the ``VDD_AON`` bumps, and its worst drop rose from
 3.5 to 7.0 mV, under the north strip's 12.7 mV (run r16). The columns of the
 remaining straps, 10.8 um apart, were where the top's global route ended a
-track short in a few gcells (runs r18 to r20); the last global route, a full
-one since run r21, leaves no overflow.
+track short in a few gcells (runs r18 to r20 and the trials of r32); the last
+global route, a full one since run r21 and in a session of its own since run
+r33, leaves no overflow.
 
 ``test_mode`` reaches some 30 pins over the whole die: the partitions' test
 inputs, the clamp controls, the bank clock gates' test enables and the reset
@@ -481,123 +497,159 @@ change it. It counts from the copy's mean register arrival, as the maximum does,
 and is the same in ``func`` and ``scan_shift``, since the top's launching
 registers and the kit's hold check on D are the same in shift. The figures are
 the earliest arrival of the group at the partition's port buffers over the eight
-copies, at FF and SS and in both modes, in flat timing of release 1.4's layouts
-(run r28), less 10 ps for the top's next layout. FF is the earliest corner for
-every group. A port takes the first group that names it, in the table and in
-the port bars alike. The table also gives the earliest arrival over five trial
-layouts of both levels on the new partition (run r29): most groups came 10 to
-20 ps later than in release 1.4, but one trial brought ``op_kind`` and
-``op_pages`` 13.6 and 14.6 ps earlier, past the margin, and the port check
-below refused it. The top's layout moves these arrivals by that much from one
-set of partition views to the next, so the check, not the margin, is what
-holds each release to its budgets.
+copies, at FF and SS and in both modes, over every layout of the top measured in
+flat timing: release 1.4's (run r28), six trial layouts of both levels on the
+new partition (run r29) and the candidates r30 and r31, less 10 ps for the
+top's next layout, rounded down to a whole picosecond. FF is the earliest corner
+for every group. A port takes the first group that names it, in the table and in
+the port bars alike. The first budgets came from release 1.4's layouts alone:
+one trial then brought ``op_kind`` and ``op_pages`` 13.6 and 14.6 ps earlier,
+and r31's top brought ``lk_ctx`` 15.1 ps earlier, past the margin, and the port
+check below refused both. A group that a top register drives through one gate
+arrives that early wherever the top places the register beside a copy (run
+r32), so the check, not the margin, is what holds each release to its budgets.
+The last column gives the earliest arrival in the release 1.5 layout (run r33).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 24 12 12 12 12
+   :widths: 18 20 10 10 10 10 10 10
 
    * - group
      - ports
      - release 1.4, FF (ps)
      - release 1.4, SS (ps)
      - trial layouts, FF (ps)
+     - r30 and r31, FF (ps)
      - minimum (ps)
+     - release 1.5, FF (ps)
    * - lookup valid
      - ``lk_valid``
      - -4.18
      - 35.23
      - 10.10
+     - 14.97
      - -15
+     - 13.56
    * - lookup slot
      - ``lk_slot``
      - 19.80
      - 63.63
      - 39.27
+     - 43.67
      - 9
+     - 26.51
    * - lookup context
      - ``lk_ctx``
      - 26.23
      - 83.60
      - 24.00
-     - 16
+     - 11.16
+     - 1
+     - 37.00
    * - lookup address
      - ``lk_va``
      - -6.77
      - 25.02
      - 12.80
+     - 11.36
      - -17
+     - 22.53
    * - lookup sets
      - ``lk_set64``, ``lk_set2m``
      - -0.25
      - 35.95
      - 16.11
+     - 14.50
      - -11
+     - 26.48
    * - operation valid
      - ``op_valid``
      - -1.55
      - 46.31
      - 17.81
+     - 12.02
      - -12
+     - 14.46
    * - operation kind
      - ``op_kind``
      - 53.59
      - 121.93
      - 39.99
-     - 43
+     - 54.77
+     - 29
+     - 44.26
    * - operation context
      - ``op_ctx``
      - 17.07
      - 60.35
      - 18.46
+     - 27.19
      - 7
+     - 19.33
    * - operation address
      - ``op_va``
      - 9.09
      - 48.16
      - 18.84
+     - 27.15
      - -1
+     - 27.64
    * - operation physical address
      - ``op_pa``
      - 14.61
      - 59.67
      - 15.85
+     - 19.56
      - 4
+     - 15.79
    * - operation pages
      - ``op_pages``
      - 30.34
      - 96.93
      - 15.70
-     - 20
+     - 53.80
+     - 5
+     - 49.02
    * - operation permissions
      - ``op_perm``
      - 22.91
      - 73.64
      - 30.15
+     - 54.31
      - 12
+     - 26.87
    * - credit
      - ``res_credit``
      - 6.21
      - 39.71
      - 19.26
+     - 12.91
      - -4
+     - 32.11
    * - reset
      - ``rst_n``
      - 46.37
      - 111.14
      - 44.16
-     - 36
+     - 41.15
+     - 31
+     - 76.43
    * - scan input
      - ``scan_in``
      - 3.94
      - 31.52
      - 19.15
+     - 17.48
      - -7
+     - 64.80
    * - test controls
      - ``test_mode``, ``scan_en``
      - none
      - none
      - none
+     - none
      - 0
+     - none
 
 The lookup valid, address and set bits and ``op_valid`` arrive ahead of the
 mean: the top's dispatch registers and the sequencer's operation register that

@@ -526,10 +526,70 @@ The records below the table give the cause and the fix.
      - +28.3 (sign-off)
      - 0
      - +7.3
-     - 1
+     - 1, the first route's marker (r32)
      - 0
      - 50,892
      - 8,547
+   * - r32
+     - bank
+     - trial b23: budgets over every measured top layout
+     - +21.0 (final stage)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 19,998
+     - 3,255
+   * - r32
+     - top
+     - trial t23 on b23: ``fill_valid`` to the fill gates misses
+     - -23.9 (final stage)
+     - -32.2
+     - 
+     - 5
+     - 0
+     - 50,274
+     - 8,375
+   * - r32
+     - top
+     - trial t29: south handshake pins toward the die's middle
+     - +37.0 (final stage)
+     - 0
+     - 
+     - 1
+     - 0
+     - 50,281
+     - 8,429
+   * - r32
+     - top
+     - trial t31: and the second global route in a session of its own
+     - +15.3 (final stage)
+     - 0
+     - 
+     - 0
+     - 0
+     - 51,030
+     - 8,504
+   * - r33
+     - bank
+     - sign-off of release 1.5
+     - +30.3 (sign-off)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 19,998
+     - 3,255
+   * - r33
+     - top
+     - sign-off of release 1.5: every check and own check passes
+     - +15.1 (sign-off)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 51,030
+     - 8,504
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -543,6 +603,7 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r22_release_1_2`, :doc:`r23_hold_setup_margin`, :doc:`r24_release_1_3`,
 :doc:`r25_eco_stage`, :doc:`r26_release_1_4`, :doc:`r27_eco_mutants`,
 :doc:`r28_hold_padding`, :doc:`r29_hold_recovery`,
-:doc:`r30_release_1_5_candidate`, :doc:`r31_release_1_5_candidate`.
+:doc:`r30_release_1_5_candidate`, :doc:`r31_release_1_5_candidate`,
+:doc:`r32_boundary_and_route`, :doc:`r33_release_1_5`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.
