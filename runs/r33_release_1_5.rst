@@ -133,8 +133,51 @@ With the budgets of r31 the class had fallen to 1,168; the lower budgets of
 tops forced (run r32), brought it back to 1,231. The saving over release 1.4 is
 in the scan links (1,559 to 723) and in the top (2,272 to 2,190).
 
-The worst hold path of each class is in ``make worst-hold-classes``
-(``build/own_checks/worst_hold``), read below.
+Worst hold path of each class, from ``make worst-hold-classes`` on this run's
+netlists and parasitics (flat timing at FF; the scan links in ``scan_shift``,
+the others in ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack (ps)
+     - path
+   * - partition: memory data
+     - +22.9
+     - ``u_bank0/u_maint.page_fields[235]`` to ``u_bank0/u_page2m.u_macro``, 3 stages
+   * - partition: memory control
+     - +27.7
+     - ``u_bank4/u_maint.state[0]`` to ``u_bank4/u_region_way1.u_macro``, 1 stage
+   * - partition: scan links
+     - +6.1
+     - ``u_bank0/u_lookup.res_pa[33]`` to ``res_pa[31]``, no cell between
+   * - partition: register to register
+     - +27.5
+     - ``u_bank0/u_lookup.compared_slot[3]`` to ``res_slot[3]``, 1 stage
+   * - partition inputs (boundary in)
+     - +44.1
+     - ``u_maint_seq.op_pa[27]`` to ``u_bank4/u_maint.u_fifo.g_entry[0].data[36]``, 4 stages
+   * - partition outputs (boundary out)
+     - +56.5
+     - ``u_bank7/u_lookup.res_pa[29]`` to ``g_result[7].u_result_buf.g_entry[6].data[33]``, 3 stages
+   * - top: scan links
+     - +7.9
+     - ``g_port[1].u_slot_table.g_slot[10].stored[6]`` to ``stored[4]``, no cell between
+   * - top: inputs
+     - +13.6
+     - ``fill_va[17]`` to ``u_maint_seq.g_fill[0].stored[46]``, 2 stages
+   * - top: outputs
+     - +61.3
+     - ``u_miss_arb.miss_valid`` to ``miss_valid``, 4 stages
+   * - top: register to register
+     - +20.9
+     - ``g_port[3].u_slot_table.g_slot[4].stored[78]`` to ``scan_lockup_74``
+
+The memory data's worst path keeps 22.9 ps of hold slack behind its padding,
+against the 8 ps uncertainty already in it, as r30 found (15.7 ps or more).
+``make worst-hold-classes`` ran after the run on its build folder, in 13
+minutes.
 
 What changed since r31
 ----------------------
@@ -180,5 +223,6 @@ sign-off command, which read the file at 3291667 with all four rows.
 Not run
 -------
 
-No CI run ran at 3291667 itself; CI ran on the record commit that follows it
-(see the README).
+No CI run ran at 3291667 itself. ``.ci/run`` on a clean clone of the record
+commit 83b10e9, with an empty HOME and an otherwise empty environment, passed:
+10 passed, 0 failed, in 12.6 minutes.
