@@ -676,7 +676,13 @@ Each partition copy repairs hold one mode at a time, ``scan_shift`` and then
 8 ps uncertainty at the clock tree and at global routing, and 1 ps over it on
 extracted wires, which is the gap between the flow's last repair and sign-off
 at FF in run r26 (13.4 against 12.8 ps). Release 1.4 aimed 10, 10 and 12 ps over
-it, which padded most scan links that join two clock leaves. The chains are
+it, which padded most scan links that join two clock leaves. With any margin of 0 or more
+the router's repair also pads endpoints that already meet hold, against
+coupling and variation that no limit asks for: about 1,100 of release 1.5's
+2,718 cells per copy. A trial that asked for a margin just under 0 and put the
+flow's own margin into the session's hold uncertainty had 1,712, but the top
+built on its views exceeded its SLVT share, so release 1.5 keeps the padding
+(run r34). The chains are
 stitched by location before the tree exists. Reordered after the tree to take
 their flops one leaf at a time, they needed 35 hold cells per copy instead of
 about 700 (run r29), but the longer links that they hung on output registers'

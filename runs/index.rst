@@ -590,6 +590,26 @@ The records below the table give the cause and the fix.
      - 0
      - 51,030
      - 8,504
+   * - r34
+     - bank
+     - trial b25: hold repairs without the router's padding of narrow endpoints
+     - +11.7 (final stage)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 18,996
+     - 3,176
+   * - r34
+     - top
+     - trial t35 on b25: SLVT 26.6%, over the share
+     - +26.7 (final stage)
+     - 0
+     - 
+     - 0
+     - 0
+     - 50,950
+     - 8,594
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -604,6 +624,7 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r25_eco_stage`, :doc:`r26_release_1_4`, :doc:`r27_eco_mutants`,
 :doc:`r28_hold_padding`, :doc:`r29_hold_recovery`,
 :doc:`r30_release_1_5_candidate`, :doc:`r31_release_1_5_candidate`,
-:doc:`r32_boundary_and_route`, :doc:`r33_release_1_5`.
+:doc:`r32_boundary_and_route`, :doc:`r33_release_1_5`,
+:doc:`r34_partition_hold_padding`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.
