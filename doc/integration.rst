@@ -158,9 +158,9 @@ each rail at points on the M9 straps under every pad
 (``signoff/lyndhurst_atc.sources.toml``), so the drops below hold only when
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
-:doc:`plan` (Power) derives it. The release's sign-off run (r24,
-``runs/r24_release_1_3.rst``) drew 220.7 mW at the peak workload, of which
-the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
+:doc:`plan` (Power) derives it. The release's sign-off run (r33,
+``runs/r33_release_1_5.rst``) drew 220.75 mW at the peak workload, of which
+the eight partitions take 206.4 mW from ``VDD_SW`` (25.8 mW each, from the
 partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
 drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
 
@@ -178,10 +178,10 @@ drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
      - 1.68%
      - 2.10%
    * - ``VDD_AON``
-     - 1.80%
+     - 1.90%
      - 
-     - 1.80%
-     - 2.26%
+     - 1.90%
+     - 2.37%
    * - ``VSS``
      - 1.60%
      - 0.26%
@@ -229,10 +229,10 @@ Clocks
 ``clk`` enters on the north edge 3 um from the north-east corner, where the
 clock generator should sit. A trunk runs down the east margin to the spine and
 along it to the eight partition clock gates and the top's registers. The flat
-timing check of the release run (r24, ``make flat-timing clock-tree``) measured
+timing check of the release run (r33, ``make flat-timing clock-tree``) measured
 the late arrival from the ``clk`` pin at every register and memory of both
 levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
-65.1 ps and skew 33.6 ps at the slow corner.
+29.3 ps and skew 10.2 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -242,20 +242,20 @@ levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
      - partition registers
      - skew
    * - SS
-     - 464 to 530 ps
-     - 499 to 526 ps
-     - 66 ps
+     - 476 to 566 ps
+     - 486 to 528 ps
+     - 90 ps
    * - FF
-     - 297 to 348 ps
-     - 326 to 347 ps
-     - 51 ps
+     - 301 to 372 ps
+     - 317 to 348 ps
+     - 72 ps
 
 The chip's clock tree should take the ``clk`` pin as a sink with this
 insertion. The port budgets count from the mean clock arrival at the block's
-registers, about 490 ps after ``clk`` at SS with the late derate in run r24,
+registers, about 500 ps after ``clk`` at SS in the top's own timing of run r33,
 and not from the ``clk`` pin. For example, the input budget of 380 ps on
 ``req0_va`` lets the data reach the pin up to 380 ps after the clock edge
-reaches the reference register, which is about 870 ps after the edge at
+reaches the reference register, which is about 880 ps after the edge at
 ``clk`` at SS. The SDC names the reference
 register of each budget with ``-reference_pin``, and the timing models include
 the insertion.
@@ -293,22 +293,21 @@ clock is low and adds no shift cycle.
 Open items
 ----------
 
-Release 1.4 is the signed-off release (SIGNOFF PASS on the partition, on
-release 1.3's top and on the ECO's top in run r26), and every one of the
-project's own checks passes on the ECO's top. Release 1.5 is not signed off:
-its latest candidate (run r31) fails the project's port check on one partition
-input and leaves one track of global-route overflow at the top, and
-``signoff/pending`` lists these with the hold targets. The views that ``make
-handoff`` builds at the current sources are that candidate's. The margins of
-release 1.4 that chip integration should know:
+Release 1.5 is the signed-off release (SIGNOFF PASS on the partition and on
+the top in run r33, at commit 3291667), and every one of the project's own
+checks passes on it. ``signoff/pending`` lists one target that it misses, the
+partition's hold-repair cells, which bears on area and power and not on
+integration. The views that ``make handoff`` builds at the current sources are
+release 1.5's. Its margins that chip integration should know:
 
-* Flat setup over both levels keeps 8.4 ps in ``func`` at SS, on the clock
-  gating check from ``miss_ready`` to the miss arbiter's output gate, with the
-  fill inputs' paths to the bank hash next at 9.9 ps. A chip-level change that
-  slows the ``clk`` pin's arrival at the partitions against the top's
-  registers, or a later arrival on these inputs than their 470 ps budget,
-  would use it up.
-* Flat hold keeps 8.6 ps at FF, on a scan link inside a result buffer
-  (``runs/r26_release_1_4.rst``). A clock skew that the chip adds between the
+* Flat setup over both levels keeps 18.3 ps in ``func`` at SS, from a result
+  buffer's read pointer to another's count, with ``u_bank0``'s result outputs
+  into the result buffers next at 19.0 ps. A chip-level change that slows the
+  ``clk`` pin's arrival at the partitions against the top's registers would
+  use it up. The inputs that enable clock gates (``fill_valid``,
+  ``miss_ready``, ``inv_valid``, ``req*_valid``) keep 42 ps or more against
+  their budgets in the flow's timing of r33's routed top, read after the run.
+* Flat hold keeps 6.1 ps at FF, on a scan link inside each partition
+  (``runs/r33_release_1_5.rst``). A clock skew that the chip adds between the
   ``clk`` pin and the block's tree does not reach it, since both registers
   hang on the block's own tree.
