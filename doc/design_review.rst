@@ -54,7 +54,8 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        acknowledged ahead of a wide earlier one.
      - serious
      - One rule in every power state: every targeted bank done, every earlier
-       invalidation acknowledged, every lookup transferred so far answered.
+       invalidation acknowledged, every lookup that could still return a
+       removed translation answered.
      - Murphi models (``make model``); ``test=invalidations`` and ``test=power``
    * - DR-5
      - A six-cycle (port, bank) credit loop let a queue of depth 4 carry only
@@ -122,7 +123,8 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        a later invalidation and write back the old translation.
      - serious
      - Interface rule: the agent raises ``inv_valid`` only when every fill that
-       it offered earlier has been transferred.
+       it has offered, in an earlier cycle or the same one, has been
+       transferred.
      - Testbench assertion on the agent in every run; Murphi message model
    * - R2-2
      - Nothing said what happens when the miss port is busy, and a stall there

@@ -267,7 +267,8 @@ Resets and power
 ----------------
 
 Both resets are asserted asynchronously and released through synchronisers
-inside the block, so the chip may assert and release them at any time. Each
+inside the block, so the chip may assert and release them at any time,
+provided ``pclk`` runs while ``presetn`` is asserted. Each
 must be held for its minimum length, and the effect of each alone is defined,
 in :doc:`interface` (Resets). A change of the banks' power is requested through
 ``CTRL.BANKS_ON`` and carried out by the block with the regulator, in the

@@ -10,12 +10,9 @@ answered as a miss on its response port and is also sent out on the miss port
 to the translation agent, which later returns a completion on the fill port.
 Invalidations remove translations and are acknowledged on ``inv_done``.
 
-This page defines everything seen at the ports and registers of release 1.5.
-It is the reference for the testbench and for the reference model in
-``tb/atc_ref_model.sv``. Release 1.4 added the STATUS bits FILL_ERR and INV_ERR
-to release 1.3, by an ECO on the routed top, and from release 1.5 they are in
-the RTL itself. The ports and every other behaviour are unchanged since
-release 1.3.
+This page defines everything seen at the ports and registers. It is the
+reference for the testbench and for the reference model in
+``tb/atc_ref_model.sv``.
 
 Conventions
 -----------
@@ -327,25 +324,28 @@ With the banks powered and not clearing, a lookup that meets no bank conflict
 returns within 8 cycles. A bank conflict exists when another lookup or a
 maintenance operation uses the same bank, so the bound holds only while each
 bank takes at most one lookup a cycle and no fill or invalidation is being
-applied in it. The pipeline takes 8 cycles by the count above (the response
+applied in it. The bound also needs the lookup's result to be the only one for
+its port in its cycle, since a port answers one lookup a cycle. The pipeline takes 8 cycles by the count above (the response
 register loads 7 edges after the transfer).
 
 While the banks are off, the top answers the lookups of each port at one a cycle
-and takes the lookups that a port holds in turn. A lookup transferred while
-STATUS.STATE is OFF therefore returns within 20 cycles: 5 cycles through the top,
-and at most 15 other lookups of its port ahead of it.
+and takes the lookups that a port holds in turn. In the states OFF, POWER_UP,
+CLEAR and POWER_DOWN the top answers every lookup and the banks hold none, so a
+lookup transferred while STATUS.STATE is one of these returns within 20 cycles:
+5 cycles through the top, and at most 15 other lookups of its port ahead of it.
 
 Throughput
 ^^^^^^^^^^
 
 Lookups have priority over fills and invalidations for a bank's macros, except
 that an operation step that has waited 16 cycles takes the next macro cycle.
-While lookups wait for a bank in every cycle, the block therefore answers at
-least 16 of that bank's lookups in every 17 cycles. Ports whose lookups wait for
-the same bank take turns, so while all four wait, each has at least three
-lookups answered in every 16 cycles. A range invalidation inside one 2 MB page
-is applied in its hashed bank alone, so it is no bank conflict for lookups to
-the other banks.
+A lookup waits for its bank from its transfer until the bank reads it from its
+queue. While lookups wait for a bank in every cycle, the block therefore
+answers at least 16 of that bank's lookups in every 17 cycles. Ports whose
+lookups wait for the same bank take turns, so while all four wait, each has at
+least three lookups answered in every 16 cycles. A range invalidation inside
+one 2 MB page is applied in its hashed bank alone, so it is no bank conflict for
+lookups to the other banks.
 
 The block sustains four lookups a cycle when the four lookups of each cycle go
 to four distinct banks, including while one fill a cycle arrives for banks that
@@ -396,17 +396,18 @@ invalidation transferred at the same edge are ordered fill first.
 holds an entry of the same context and VA[56:21] with PA[51:21] equal to
 ``fill_pa[35:5]`` and the same permissions, all 32 chunk bits are set. If the
 entry exists with another PA or permissions it is replaced with all chunk bits
-set. Otherwise a new entry with all chunk bits set takes a way as in step 3.
-``fill_pa[4:0]`` and ``fill_va[20:16]`` are ignored. A 2 MB fill leaves regions
-alone.
+set, and like a region replaced in step 2 it keeps its way and leaves the
+replacement bit alone. Otherwise a new entry with all chunk bits set takes a
+way as in step 3. ``fill_pa[4:0]`` and ``fill_va[20:16]`` are ignored. A 2 MB
+fill leaves regions alone.
 
 1 GB fill (``fill_size`` = 2), into the top's 16 entries: an entry of the same
 context and VA[56:30] is overwritten with PA[51:30] (``fill_pa[35:14]``) and the
 permissions. Otherwise the lowest free entry is written, or, with none free, the
-entry named by a 4-bit replacement pointer, which then advances by one. The top
-visits one entry a cycle after reading the first, so a 1 GB fill or
-invalidation takes up to 17 cycles and holds later fills and invalidations
-behind it.
+entry named by a 4-bit replacement pointer (0 after ``rst_n``), which then
+advances by one. The top visits one entry a cycle after reading the first, so a
+1 GB fill or invalidation takes up to 17 cycles and holds later fills and
+invalidations behind it.
 
 A lookup records which 1 GB entry it hit and reads that entry again when its
 response is formed. If a fill or invalidation changes the entry in between, the
@@ -414,9 +415,11 @@ response shows the entry's new state: the new address for the same page, or a
 miss (or the bank's hit) when the entry now holds another page or none.
 
 A fill with ``fill_size`` = 3 is accepted and has no effect other than setting
-``STATUS.FILL_ERR`` (see Registers). Fills accepted while
-the banks are off, powering down or clearing are accepted, and those for the
-banks are dropped. 1 GB fills are always applied.
+``STATUS.FILL_ERR`` (see Registers). Fills are accepted in every power state. A
+fill for the banks reaches them once every fill and invalidation ahead of it has
+left the stream, and is dropped if the banks are not on at that time. One taken
+in the last cycles of CLEAR can therefore still be applied, and one taken just
+before a power-down can be dropped. 1 GB fills are always applied.
 
 Invalidations
 -------------
@@ -447,10 +450,12 @@ return a translation that I removed has returned its response. The block finds
 those lookups from a snapshot of its busy slots, taken once the banks have
 finished and at least one cycle after I cleared the 1 GB entries, and including
 the slots allocated at the same edge. Lookups transferred after the snapshot
-already see the state after I, so the pulse does not wait for them. After the
-pulse, no lookup returns a translation that I removed, unless a fill accepted
-after I wrote it again. The same rule holds while the banks are off, when the
-top alone applies I.
+already see the state after I, so the pulse does not wait for them. No response
+sampled at the edge that samples the pulse, or at a later edge, returns a
+translation that I removed, unless a fill accepted after I wrote it again. The
+last response that can return one is sampled at least one edge before the
+pulse. The same rule holds while the banks are off, when the top alone
+applies I.
 
 A range invalidation with ``inv_pages`` = 0 removes nothing but still goes to
 every bank, so its pulse can serve as a fence for earlier fills.
@@ -475,7 +480,10 @@ Ordering rules
      - A lookup returns the state before or after the fill until the fill is
        applied. A fill is applied at the latest when a later invalidation of its
        bank pulses ``inv_done``, and within 256 cycles of its transfer when no
-       invalidation is ahead of it in its bank.
+       invalidation is ahead of it in its bank. A 1 GB fill has no bank. It
+       waits behind every earlier invalidation in the one ordered stream, and
+       is applied within 256 cycles of its transfer when no invalidation is
+       held.
    * - lookup and invalidation
      - The rule of ``inv_done`` above. Before the pulse either state can be seen.
        A bank clears region sets before 2 MB sets, so while it applies an
@@ -483,10 +491,14 @@ Ordering rules
        translate can also return the 2 MB translation.
    * - fill and invalidation
      - Applied in acceptance order, fill first at the same edge. The agent must
-       not raise ``inv_valid`` while a fill that it offered earlier has not been
-       transferred, and must not return a completion from a walk that began
-       before an invalidation that it has already sent. The testbench asserts
-       the first rule.
+       not raise ``inv_valid`` while a fill that it offered earlier, or offers
+       in the same cycle, has not been transferred, and must not return a
+       completion from a walk that began before an invalidation that it has
+       already sent. Offered in one cycle while ``fill_ready`` is low, the
+       invalidation would be taken first and an old walk's fill would survive
+       it. The block cannot order the pair itself, because no ready depends on
+       a valid. The testbench asserts the first rule for a fill offered in an
+       earlier cycle.
    * - two fills of one page
      - Applied in order, so the later one wins.
    * - hits in two classes
@@ -499,7 +511,8 @@ Ordering rules
      - Each lookup still gets one response. Lookups that the banks hold when
        the rail is lost are answered as misses.
    * - power state against fills and invalidations
-     - Fills for the banks are dropped while the banks are not on.
+     - A fill for the banks is applied or dropped by the power state when it
+       reaches them, not when it is taken (see Fills).
        Invalidations are acknowledged by the same rule in every power state.
 
 Power
@@ -517,11 +530,17 @@ high.
 The regulator must lower ``pwr_good`` at least 20 ns before ``VDD_SW`` leaves
 tolerance, for any reason, and must hold it low for at least 10 ns. After
 lowering ``pwr_off_req`` the regulator raises ``pwr_good`` only when the rail is
-in tolerance.
+in tolerance. ``pwr_off_req`` is low during ``rst_n``, so it can fall before
+``pwr_good`` has fallen. The regulator may then keep the rail on, or finish
+switching it off and then switch it on again. A fall of ``pwr_good`` after
+power-up step 1 is then handled as a rail loss.
 
 Power-down, requested by clearing ``CTRL.BANKS_ON``:
 
-1. New lookups are answered by the top. Fills for the banks are dropped.
+1. Lookups transferred from the sixth ``clk`` edge after the ``pclk`` edge
+   that completes the write to CTRL are answered by the top, and earlier
+   ones can still go to the banks. Fills that reach the banks after the state
+   has left ON are dropped.
 2. The block waits until the banks have answered every lookup that they hold
    and have applied every operation that they hold.
 3. The outputs of the banks are clamped low, the bank clocks stop and the bank
@@ -571,9 +590,10 @@ Registers
 ---------
 
 The APB port has no wait states: ``apb_pready`` is high in every access phase.
-Reads and writes of unmapped addresses set ``apb_pslverr``, and such reads
-return 0. Writes to read-only
-registers are ignored without an error.
+Every address not in the table, unaligned ones included, is unmapped. Reads and
+writes of unmapped addresses set ``apb_pslverr``, and such reads return 0. Bits
+that the table does not name read as 0, and writes to them are ignored. Writes
+to read-only registers are ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -652,10 +672,14 @@ Resets
        clear. CTRL keeps its value.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
-     - CTRL returns to its reset value (BANKS_ON set, ERR_CLR clear). If the
-       banks were off, they power up. Lookups, fills and invalidations carry on.
-       The error bits of STATUS keep their values, and if ERR_CLR was set they
-       can be set again once its clear reaches the core.
+     - CTRL takes its reset value (BANKS_ON set, ERR_CLR clear) at the first
+       ``pclk`` edge after the assertion, so ``pclk`` must run during
+       ``presetn``. If the banks were off, they power up. Lookups, fills and
+       invalidations carry on. STATUS.STATE keeps following the core's state,
+       so a read after the release shows it. The error bits of STATUS keep
+       their values, and
+       if ERR_CLR was set they can be set again once its clear reaches the
+       core.
    * - both
      - both lengths
      - as both
@@ -664,8 +688,15 @@ Both resets are asserted asynchronously and released through synchronisers.
 ``reqP_ready``, ``fill_ready`` and ``inv_ready`` fall with ``rst_n`` and
 ``apb_pready`` with ``presetn`` without waiting for a clock, so no transfer
 is taken at any edge during a reset. They rise no earlier than the third edge
-after the release. Other outputs are low from the first edge after the
-assertion until the release.
+after the release. The other outputs of the domain in reset (those of the APB
+port for ``presetn``, and the rest for ``rst_n``) are cleared at the first edge
+after the assertion and stay low until the release. That edge still samples
+their last values, so a response, miss transfer or ``inv_done`` sampled there
+is valid, and from the next edge they are low.
+
+A reset that meets a change of CTRL within the four core cycles of its
+crossing may or may not let the core act on the change first (a power-down and
+power-up, or none). The block then follows the value that CTRL ends with.
 
 Test
 ----

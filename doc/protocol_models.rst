@@ -181,10 +181,10 @@ belong in the specification.
   lookup the banks hold as a miss, and the bank part of every held invalidation
   is dropped.
 * ``fill_ready`` and ``inv_ready`` are independent. The agent's rule (no
-  ``inv_valid`` while an earlier fill is still offered) is what orders a fill
-  before a later invalidation, and its second rule (no completion from a walk
-  begun before an invalidation it has sent) keeps an old walk out. Both are
-  needed.
+  ``inv_valid`` while a fill offered earlier or in the same cycle has not been
+  transferred) is what orders a fill before a later invalidation, and its
+  second rule (no completion from a walk begun before an invalidation it has
+  sent) keeps an old walk out. Both are needed.
 * A set's occupancy bit is written with the macro write command, not when the
   macro word is written a cycle later, because a walk that starts in the next
   cycle copies the bitmap.
