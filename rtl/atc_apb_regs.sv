@@ -109,10 +109,10 @@ module atc_apb_regs (
     end
   end
 
+  // The code follows the core through an APB reset, which leaves the core's
+  // state as it was, so a read just after the release shows that state
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      status_code <= '0;
-    end else if (state_whole) begin
+    if (state_whole) begin
       status_code <= state_code;
     end
   end

@@ -1,5 +1,6 @@
 // The sixteen 1 GB entries. The four port registers search them in parallel
-// for the index of a hit, which the response stage reads again. One
+// for the index of a hit, which the response stage reads again, and every
+// entry that a fill gives to a new page or a clear empties is reported. One
 // maintenance port fills or clears one entry a cycle: an entry is read into a
 // register ahead of its turn, compared in its turn and acted on in the cycle
 // after, so a request takes one cycle more than the entries it visits. A fill
@@ -30,8 +31,9 @@ module atc_giga_array
   input  logic [PA_W-31:0]                fill_pa,
   input  logic [PERM_W-1:0]               fill_perm,
   output logic                            maint_done,
-  output logic                            replaced_valid,
-  output logic [$clog2(GIGA_ENTRIES)-1:0] replaced_index
+  output logic                            changed_valid,
+  output logic [$clog2(GIGA_ENTRIES)-1:0] changed_index,
+  output logic                            changed_filled
 );
 
   localparam int INDEX_W = $clog2(GIGA_ENTRIES);
@@ -184,8 +186,9 @@ module atc_giga_array
     end
   end
 
-  // A fill that gives an entry to another page tells the slots that hold its
-  // index, one cycle later
+  // A fill that gives an entry to a new page, or a clear, tells the slots that
+  // hold its index one cycle later, when the entry holds its new state. A fill
+  // that only updates its page's entry is no change for them.
   always_comb begin
     write_index = '0;
     for (int i = 0; i < GIGA_ENTRIES; i++) begin
@@ -197,11 +200,13 @@ module atc_giga_array
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replaced_valid <= 1'b0;
-      replaced_index <= '0;
+      changed_valid <= 1'b0;
+      changed_index <= '0;
+      changed_filled <= 1'b0;
     end else begin
-      replaced_valid <= fill_place && fill_new;
-      replaced_index <= write_index;
+      changed_valid <= (fill_place && fill_new) || clear != '0;
+      changed_index <= fill_place ? write_index : compared_index;
+      changed_filled <= fill_place;
     end
   end
 

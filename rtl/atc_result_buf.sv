@@ -1,6 +1,9 @@
 // Result buffer of one bank, behind its clamp. An empty buffer passes the
 // bank's result straight to the arbiters, so a result without competition
-// loses no cycle. Each entry that leaves returns one credit to the bank.
+// loses no cycle. Each entry that leaves returns one credit to the bank. The
+// arbiters' pop comes late in the cycle, so it only selects between next
+// pointer and count values that are ready before it, and an arriving result
+// is written at the write pointer even when it leaves at once.
 module atc_result_buf
   import atc_pkg::*;
 (
@@ -16,6 +19,8 @@ module atc_result_buf
   input  logic                pop,
   input  logic                flush,
   output logic                head_valid,
+  output logic                head_held,
+  output logic [PORT_W-1:0]   held_port,
   output logic [PORT_W-1:0]   head_port,
   output logic [SLOT_W-1:0]   head_slot,
   output logic                head_hit,
@@ -43,8 +48,13 @@ module atc_result_buf
   logic [PTR_W-1:0]            write_ptr;
   logic [COUNT_W-1:0]          count;
   logic                        empty;
-  logic                        push;
-  logic                        drain;
+  logic                        write;
+  logic                        push_held;
+  logic                        push_popped;
+  logic [PTR_W-1:0]            write_next;
+  logic [PTR_W-1:0]            read_next;
+  logic [COUNT_W-1:0]          count_held;
+  logic [COUNT_W-1:0]          count_popped;
   logic [RESULT_BUF_DEPTH-1:0] entry_clk;
 
   assign incoming.port = in_port;
@@ -54,14 +64,15 @@ module atc_result_buf
   assign incoming.perm = in_perm;
 
   assign empty = count == '0;
-  assign push = in_valid && !(empty && pop) && !flush;
-  assign drain = pop && !empty;
+  assign write = in_valid && !flush;
+  assign push_held = write;
+  assign push_popped = write && !empty;
 
   // Entries, one clock gate each
   for (genvar i = 0; i < RESULT_BUF_DEPTH; i++) begin : g_entry
     atc_clock_gate u_gate (
       .clk(clk),
-      .en(push && write_ptr == PTR_W'(i)),
+      .en(write && write_ptr == PTR_W'(i)),
       .test_en(scan_en),
       .gclk(entry_clk[i])
     );
@@ -76,25 +87,37 @@ module atc_result_buf
   end
 
   // Pointers
+  assign write_next = (write_ptr == LAST) ? '0 : write_ptr + PTR_W'(1);
+  assign read_next = (read_ptr == LAST) ? '0 : read_ptr + PTR_W'(1);
+  assign count_held = count + COUNT_W'(push_held);
+  assign count_popped = count + COUNT_W'(push_popped) - COUNT_W'(!empty);
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       read_ptr <= '0;
       write_ptr <= '0;
       count <= '0;
+    end else if (pop) begin
+      if (push_popped) begin
+        write_ptr <= write_next;
+      end
+      if (!empty) begin
+        read_ptr <= read_next;
+      end
+      count <= count_popped;
     end else begin
-      if (push) begin
-        write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + PTR_W'(1);
+      if (push_held) begin
+        write_ptr <= write_next;
       end
-      if (drain) begin
-        read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + PTR_W'(1);
-      end
-      count <= count + COUNT_W'(push) - COUNT_W'(drain);
+      count <= count_held;
     end
   end
 
   // Head, bypassed when empty
   assign head = empty ? incoming : stored[read_ptr];
   assign head_valid = !empty || in_valid;
+  assign head_held = !empty;
+  assign held_port = stored[read_ptr].port;
   assign head_port = head.port;
   assign head_slot = head.slot;
   assign head_hit = head.hit;

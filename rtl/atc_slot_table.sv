@@ -2,9 +2,9 @@
 // leaves the port register and keeps the tag, context, address and 1 GB result
 // until the response has left, and after a miss until the miss port has taken
 // the address. The 1 GB result is the index of the hit entry, which is read
-// for the response, and a fill that gives the entry to another page turns
-// the hit into a miss. The response register joins the slot with the
-// selected result, and a bank hit wins over a 1 GB hit.
+// for the response, and it holds only while that entry holds the slot's
+// page. The response register joins the slot with the selected result, and a
+// bank hit wins over a 1 GB hit.
 module atc_slot_table
   import atc_pkg::*;
 (
@@ -18,8 +18,11 @@ module atc_slot_table
   input  logic [VA_W-1:0]                 alloc_va,
   input  logic                            giga_hit,
   input  logic [$clog2(GIGA_ENTRIES)-1:0] giga_index,
-  input  logic                            giga_replaced_valid,
-  input  logic [$clog2(GIGA_ENTRIES)-1:0] giga_replaced_index,
+  input  logic                            giga_changed_valid,
+  input  logic [$clog2(GIGA_ENTRIES)-1:0] giga_changed_index,
+  input  logic                            giga_changed_filled,
+  input  logic [CTX_W-1:0]                giga_fill_ctx,
+  input  logic [VA_W-31:0]                giga_fill_vpn,
   output logic [$clog2(GIGA_ENTRIES)-1:0] giga_read_index,
   input  logic [PA_W-31:0]                giga_read_pa,
   input  logic [PERM_W-1:0]               giga_read_perm,
@@ -69,8 +72,14 @@ module atc_slot_table
   slot_state_t               state_next [SLOTS_PER_PORT];
   slot_entry_t               entry [SLOTS_PER_PORT];
   slot_entry_t               write_entry;
+  logic [SLOTS_PER_PORT-1:0] giga_hit_seen;
   logic [SLOTS_PER_PORT-1:0] giga_hit_held;
-  logic [SLOTS_PER_PORT-1:0] giga_lost;
+  logic [SLOTS_PER_PORT-1:0] giga_changed;
+  logic [SLOTS_PER_PORT-1:0] giga_fill_page;
+  logic [SLOT_W-1:0]         scan_slot;
+  logic                      scan_match;
+  logic                      alloc_match;
+  logic [SLOTS_PER_PORT-1:0] giga_hit_now;
   logic [TAG_W-1:0]          result_tag;
   logic [29:0]               result_va;
   logic [SLOTS_PER_PORT-1:0] free;
@@ -134,23 +143,55 @@ module atc_slot_table
     assign miss_address[s] = {entry[s].ctx, entry[s].va[VA_W-1:16]};
   end
 
-  // 1 GB hits, lost when their entry has gone to another page. The loss
-  // arrives one cycle after the fill, so it also reaches a slot written at the
-  // edge of the fill, and the response masks the hit in that cycle.
+  // Slots that hold the page of the 1 GB fill in progress. One slot a cycle is
+  // compared, and each slot as it is written, so every bit is up to date
+  // once the fill page has stood for 16 cycles. A fill that gives an entry to
+  // a new page has visited all 16 entries first, one a cycle, with its page
+  // standing throughout.
+  assign scan_match = entry[scan_slot].ctx == giga_fill_ctx && entry[scan_slot].va[VA_W-1:30] == giga_fill_vpn;
+  assign alloc_match = alloc_ctx == giga_fill_ctx && alloc_va[VA_W-1:30] == giga_fill_vpn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_slot <= '0;
+    end else begin
+      scan_slot <= scan_slot + SLOT_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS_PER_PORT; s++) begin
+      if (write[s]) begin
+        giga_fill_page[s] <= alloc_match;
+      end else if (scan_slot == SLOT_W'(s)) begin
+        giga_fill_page[s] <= scan_match;
+      end
+    end
+  end
+
+  // 1 GB hits. A hit holds while its entry holds the slot's context and page,
+  // so every change of the entry decides it again: a clear ends it, and a
+  // fill keeps or restores it only with the slot's page. The change arrives
+  // one cycle after the entry's edge, so it also reaches a slot written at
+  // that edge, and the response takes the new value in that cycle.
   always_comb begin
     for (int s = 0; s < SLOTS_PER_PORT; s++) begin
-      giga_lost[s] = giga_replaced_valid && entry[s].giga_index == giga_replaced_index;
+      giga_changed[s] = giga_changed_valid && entry[s].giga_index == giga_changed_index;
+      giga_hit_now[s] = giga_changed[s] ? giga_hit_seen[s] && giga_changed_filled && giga_fill_page[s]
+                                        : giga_hit_held[s];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS_PER_PORT; s++) begin
       if (!rst_n) begin
+        giga_hit_seen[s] <= 1'b0;
         giga_hit_held[s] <= 1'b0;
       end else if (write[s]) begin
+        giga_hit_seen[s] <= giga_hit;
         giga_hit_held[s] <= giga_hit;
-      end else if (giga_lost[s]) begin
-        giga_hit_held[s] <= 1'b0;
+      end else begin
+        giga_hit_held[s] <= giga_hit_now[s];
       end
     end
   end
@@ -213,8 +254,7 @@ module atc_slot_table
   assign result_tag = entry[result_slot].tag;
   assign result_va = entry[result_slot].va[29:0];
   assign giga_read_index = entry[result_slot].giga_index;
-  assign result_giga = giga_hit_held[result_slot] && !result_drop
-                       && !(giga_replaced_valid && giga_read_index == giga_replaced_index);
+  assign result_giga = giga_hit_now[result_slot] && !result_drop;
   assign final_hit = result_hit || result_giga;
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 // Lyndhurst-ATC, the always-on top with the eight bank partitions. Lookups
 // are registered and hashed at the ports, take a slot and search the 1 GB
 // entries, and are broadcast to the banks. Bank results pass the clamps and
-// the result buffers, are arbitrated per port and joined with their slots into
-// the response registers. The sequencer feeds fills and invalidations to the
+// the result buffers, are arbitrated per port, where a result that must wait
+// moves into the port's park queue, and are joined with their slots into the
+// response registers. The sequencer feeds fills and invalidations to the
 // banks, and the power controller switches the banks' clocks, reset and clamps.
 module lyndhurst_atc
   import atc_pkg::*;
@@ -144,8 +145,9 @@ module lyndhurst_atc
   logic [GIGA_INDEX_W-1:0] giga_read_index [NUM_PORTS];
   logic [PA_W-31:0]        giga_read_pa [NUM_PORTS];
   logic [PERM_W-1:0]       giga_read_perm [NUM_PORTS];
-  logic                    giga_replaced_valid;
-  logic [GIGA_INDEX_W-1:0] giga_replaced_index;
+  logic                    giga_changed_valid;
+  logic [GIGA_INDEX_W-1:0] giga_changed_index;
+  logic                    giga_changed_filled;
 
   logic [SLOT_W-1:0]         alloc_slot [NUM_PORTS];
   logic [SLOTS_PER_PORT-1:0] slot_busy [NUM_PORTS];
@@ -161,7 +163,7 @@ module lyndhurst_atc
   logic [NUM_PORTS-1:0]      result_hit;
   logic [PA_W-17:0]          result_pa [NUM_PORTS];
   logic [PERM_W-1:0]         result_perm [NUM_PORTS];
-  logic [NUM_BANKS-1:0]      bank_grant [NUM_PORTS];
+  logic [NUM_BANKS-1:0]      bank_take [NUM_PORTS];
   logic [NUM_PORTS-1:0]      credit_any;
   logic [NUM_PORTS-1:0]      credit_spare;
 
@@ -188,6 +190,8 @@ module lyndhurst_atc
   bank_out_t            bank_raw [NUM_BANKS];
   bank_out_t            bank_out [NUM_BANKS];
   logic [NUM_BANKS-1:0] head_valid;
+  logic [NUM_BANKS-1:0] head_held;
+  logic [PORT_W-1:0]    held_port [NUM_BANKS];
   logic [PORT_W-1:0]    head_port [NUM_BANKS];
   logic [SLOT_W-1:0]    head_slot [NUM_BANKS];
   logic [NUM_BANKS-1:0] head_hit;
@@ -326,8 +330,11 @@ module lyndhurst_atc
       .alloc_va(lookup_va[p]),
       .giga_hit(giga_hit[p]),
       .giga_index(giga_index[p]),
-      .giga_replaced_valid(giga_replaced_valid),
-      .giga_replaced_index(giga_replaced_index),
+      .giga_changed_valid(giga_changed_valid),
+      .giga_changed_index(giga_changed_index),
+      .giga_changed_filled(giga_changed_filled),
+      .giga_fill_ctx(giga_ctx),
+      .giga_fill_vpn(giga_vpn),
       .giga_read_index(giga_read_index[p]),
       .giga_read_pa(giga_read_pa[p]),
       .giga_read_perm(giga_read_perm[p]),
@@ -385,7 +392,11 @@ module lyndhurst_atc
     ) u_rsp_arb (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
+      .flush(rail_loss),
       .head_valid(head_valid),
+      .head_held(head_held),
+      .held_port(held_port),
       .head_port(head_port),
       .head_slot(head_slot),
       .head_hit(head_hit),
@@ -394,7 +405,7 @@ module lyndhurst_atc
       .own_valid(own_valid[p]),
       .own_slot(own_slot[p]),
       .own_drop(own_drop[p]),
-      .bank_grant(bank_grant[p]),
+      .bank_take(bank_take[p]),
       .own_grant(own_grant[p]),
       .result_valid(result_valid[p]),
       .result_slot(result_slot[p]),
@@ -418,7 +429,7 @@ module lyndhurst_atc
       for (int p = 0; p < NUM_PORTS; p++) begin
         bank_lk_valid[b][p] = dispatch_valid[p][b];
         port_pop[p][b] = bank_out[b].lk_pop[p];
-        head_pop[b] = head_pop[b] | bank_grant[p][b];
+        head_pop[b] = head_pop[b] | bank_take[p][b];
       end
       op_pop[b] = bank_out[b].op_pop;
       inv_fin[b] = bank_out[b].inv_fin;
@@ -440,6 +451,8 @@ module lyndhurst_atc
       .pop(head_pop[b]),
       .flush(rail_loss),
       .head_valid(head_valid[b]),
+      .head_held(head_held[b]),
+      .held_port(held_port[b]),
       .head_port(head_port[b]),
       .head_slot(head_slot[b]),
       .head_hit(head_hit[b]),
@@ -472,8 +485,9 @@ module lyndhurst_atc
     .fill_pa(giga_pa),
     .fill_perm(giga_perm),
     .maint_done(giga_done),
-    .replaced_valid(giga_replaced_valid),
-    .replaced_index(giga_replaced_index)
+    .changed_valid(giga_changed_valid),
+    .changed_index(giga_changed_index),
+    .changed_filled(giga_changed_filled)
   );
 
   // Miss port
