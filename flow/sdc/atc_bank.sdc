@@ -26,9 +26,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls
 # The flow leaves them free, so that shift paths get hold repair along with the functional ones.
+# Scan shift holds only test_mode, which the tester sets before the first shift. scan_en stays free
+# there, so that its tree is timed to every SE pin and clock gate at the shift period, into shift
+# and capture edges alike.
 if {$mode eq "scan_shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 } elseif {![info exists ::env(FLOW_TEST_FREE)]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]

@@ -27,8 +27,10 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # Test controls
 if {$mode eq "scan_shift"} {
-  # Shift: scan enable and test mode held high, so clamps stay open and bank clock gates pass
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  # Scan shift: test_mode is held high, which the tester sets before the first shift and keeps, so
+  # clamps stay open and bank clock gates pass. scan_en stays free, so that its tree is timed to
+  # every SE pin and clock gate at the shift period, into shift and capture edges alike.
+  set_case_analysis 1 [get_ports test_mode]
   # The tester holds both resets inactive while it shifts
   set_case_analysis 1 [get_ports {rst_n presetn}]
 } elseif {![info exists ::env(FLOW_TEST_FREE)]} {
@@ -36,9 +38,9 @@ if {$mode eq "scan_shift"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
   # The flow leaves both test controls free, so that shift paths get hold repair along with the
-  # functional ones and the controls' own nets get buffer trees. They settle long before the shift
-  # clock's edges, and scan shift times them at that period, so the flow keeps only their hold checks;
-  # timed at the core period their trees would pull the repairs off the real paths.
+  # functional ones and the controls' own nets get buffer trees. Their setup is timed in scan shift,
+  # at the shift period; timed at the core period their trees would pull the repairs off the real
+  # paths, so the flow keeps only their hold checks here.
   set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 
@@ -118,6 +120,15 @@ set_input_delay {*}$apb -max $apb_test_port [get_ports {scan_in[35]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$apb -max $apb_test_port [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
+if {$mode eq "scan_shift"} {
+  # scan_en also serves the pclk chain, so it carries a pclk budget as well. The tester changes it
+  # between shift clocks, so each clock times only its own registers, and the crossing bounds below
+  # do not apply to it.
+  set_input_delay {*}$apb -max $apb_test_port -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # APB port on pclk
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

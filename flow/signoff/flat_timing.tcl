@@ -99,12 +99,26 @@ if {$hold < 0} {
   lappend faults "hold misses on $hold_misses endpoints, worst [format %.2f $hold] ps"
 }
 
+# scan_en in scan shift, the one mode that leaves it free
+if {$mode eq "scan_shift"} {
+  set scan_en_paths [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1]
+  if {[llength $scan_en_paths]} {
+    set scan_en_setup [get_property [lindex $scan_en_paths 0] slack]
+    report_checks -from [get_ports scan_en] -path_delay max -group_path_count 4 -fields {slew cap} -digits 2 > $out/scan_en.rpt
+  } else {
+    lappend faults "no timed path from scan_en"
+  }
+}
+
 # Summary
 set summary [open $out/summary.txt w]
 puts $summary "mode $mode corner $corner"
 puts $summary "setup_slack_ps [format %.2f $setup] endpoints_missed $setup_misses"
 puts $summary "hold_slack_ps [format %.2f $hold] endpoints_missed $hold_misses"
 puts $summary "registers [llength $registers] stopped $stopped falling_only $falling_only"
+if {[info exists scan_en_setup]} {
+  puts $summary "scan_en_setup_slack_ps [format %.2f $scan_en_setup]"
+}
 foreach fault $faults {
   puts $summary "FAIL $fault"
 }
