@@ -8,7 +8,11 @@ R2-1 to R2-5. The cases E-1 to E-5 are the faults that the release 1.4 ECO
 (:doc:`plan`, Release 1.4 ECO) had to avoid. The ECO stage is retired since its
 change is in the RTL, so their coverage is that of release 1.4's run r26, at
 commit 9ba32fc, and E-6 covers the roll-in. The cases H-1 to H-6 are the faults
-that release 1.5's hold recovery must avoid. Each row gives the failing case,
+that release 1.5's hold recovery must avoid. Release 1.6 changes the result
+path and the 1 GB hit, and two more reviews of the changed plan, each by a
+reviewer with only the requirements, the plan and :doc:`interface`, gave R3-1
+to R3-5 (on a first design with a buffer entry for every slot) and R4-1 to
+R4-5 (on the park queue). Each row gives the failing case,
 its severity, the fix now in :doc:`plan` and :doc:`interface`, and the test or
 run that covers it.
 Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
@@ -292,3 +296,74 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        second full route runs in a session of its own.
      - ``make route-overflow`` on both levels in run r33, and
        ``make route-overflow-refuse`` in CI
+   * - R3-1
+     - A 1 GB entry's change reported a cycle after the entry holds its new
+       state lets a response formed in between read another context's PA with
+       the old hit, or miss a page that was just filled again.
+     - serious
+     - The change is reported in the first cycle in which the entry holds its
+       new state, and the response formed in that cycle takes the outcome.
+     - ``test=fills`` and ``test=invalidations`` (1 GB re-read cases, which
+       check that lookups met the window); every random run
+   * - R3-2
+     - Counted at the response ports, "16 of a bank's lookups in every 17
+       cycles" fails even when the bank reads one a cycle, because each port
+       answers one result a cycle and results for busy ports answer late.
+     - moderate
+     - :doc:`interface` (Throughput) gives the figures for the bank's reads,
+       with the condition that they need, and says when answers keep them.
+     - ``test=stream`` (reads at the partition's ``lk_pop``, mixed loads)
+   * - R3-3
+     - A lookup without bank conflict takes 15 cycles when its result meets
+       another result of its port and then waits behind a stream of them.
+     - moderate
+     - The 8-cycle bound in :doc:`interface` (Latency) also needs the result
+       to be the only one for its port in its cycle.
+     - ``test=latency``
+   * - R3-4
+     - A buffer entry for every slot, written by any of eight banks in a
+       cycle, costs about 11,000 cells more than the plan's count.
+     - moderate
+     - Dropped for the park queue, about 2,600 cells; the sizes in
+       :doc:`plan` are counted again from the release run.
+     - Trial t01 of run r35 (72,272 cells at placement) and the release run
+   * - R3-5
+     - The specification gave no STATE for a read just after ``presetn``
+       alone, so a testbench could not check it.
+     - minor
+     - The ``presetn`` row of :doc:`interface` (Resets) says that STATE keeps
+       following the core.
+     - ``test=resets`` (STATUS reads set up during and just after ``presetn``)
+   * - R4-1
+     - Port 0 streams into bank B while ports 1 to 3, busy with other banks,
+       send a tenth of their lookups to B: their results at B's head wait, B
+       runs out of credits and reads 11 to 15 of its lookups in 17 cycles.
+     - serious
+     - A port parks a second head each cycle, a head that has already waited
+       first, so a result leaves its buffer within two cycles unless its port
+       meets two other waiting heads. The figures are stated for reads.
+     - ``test=stream`` (``FIGURE one_port_mix_bank_reads_per_17_cycles``)
+   * - R4-2
+     - A result of another port waiting ahead in the bank's buffer delays a
+       lookup without bank conflict past 8 cycles.
+     - moderate
+     - The Latency condition covers it: the result must be alone for its
+       port, and no result ahead of it may wait.
+     - ``test=latency``
+   * - R4-3
+     - If a change of context alone did not count as a new page, a lookup of
+       context A would keep its hit on an entry refilled for context B.
+     - moderate
+     - A page is the context with VA[56:30], and slots compare both.
+     - ``test=fills`` (1 GB re-read cases) and the random runs
+   * - R4-4
+     - The plan's 8:1 select has no input for a parked result.
+     - minor
+     - The select is 9:1 in :doc:`plan`.
+     - Equivalence of the top in sign-off
+   * - R4-5
+     - A STATE path cleared by ``presetn`` at any stage would read OFF after
+       the release while the core is on.
+     - minor
+     - Neither the synchroniser nor the code register of STATE has a reset.
+     - ``test=resets``

@@ -325,7 +325,8 @@ returns within 8 cycles. A bank conflict exists when another lookup or a
 maintenance operation uses the same bank, so the bound holds only while each
 bank takes at most one lookup a cycle and no fill or invalidation is being
 applied in it. The bound also needs the lookup's result to be the only one for
-its port in its cycle, since a port answers one lookup a cycle. The pipeline takes 8 cycles by the count above (the response
+its port in its cycle, since a port answers one lookup a cycle, and no result
+of an earlier lookup to wait ahead of it in its bank's result buffer. The pipeline takes 8 cycles by the count above (the response
 register loads 7 edges after the transfer).
 
 While the banks are off, the top answers the lookups of each port at one a cycle
@@ -340,12 +341,24 @@ Throughput
 Lookups have priority over fills and invalidations for a bank's macros, except
 that an operation step that has waited 16 cycles takes the next macro cycle.
 A lookup waits for its bank from its transfer until the bank reads it from its
-queue. While lookups wait for a bank in every cycle, the block therefore
-answers at least 16 of that bank's lookups in every 17 cycles. Ports whose
-lookups wait for the same bank take turns, so while all four wait, each has at
-least three lookups answered in every 16 cycles. A range invalidation inside
-one 2 MB page is applied in its hashed bank alone, so it is no bank conflict for
+queue. While lookups wait for a bank in every cycle, the bank therefore reads
+at least 16 of them in every 17 cycles. Ports whose lookups wait for the same
+bank take turns, so while all four wait, the bank reads at least three lookups
+of each in every 16 cycles. These figures need each of the bank's results to
+leave its result buffer within two cycles. A port takes up to two bank results
+a cycle, one as its response and one into a park queue of four entries, and a
+result that has already waited goes to the park queue first. A result
+therefore waits longer only while its port meets results of two other banks
+that have waited, or its park queue is full. A range invalidation inside one
+2 MB page is applied in its hashed bank alone, so it is no bank conflict for
 lookups to the other banks.
+
+A lookup that its bank has read is answered when its port's response register
+takes the result, one result a cycle on each port. While the ports whose
+lookups wait for a bank take results from no other bank, the answers keep the
+figures above. A port that also takes results from other banks answers them
+in turn, so answers can lag the reads by a few cycles, and no figure for a
+window of answers is given then.
 
 The block sustains four lookups a cycle when the four lookups of each cycle go
 to four distinct banks, including while one fill a cycle arrives for banks that

@@ -82,16 +82,49 @@ E8, and the requester samples it at E9, so a lookup without bank conflict takes
    * - E6 to E7
      - top
      - clamp; result buffer (a bypass FIFO, so an empty buffer passes the
-       result through); per-port round-robin over eight banks and the top's own
-       answers; 8:1 select
+       result through); per-port round-robin over eight banks, the port's park
+       queue and the top's own answers; 9:1 select; one more bank head for the
+       port moves into the park queue
    * - E7 to E8
      - top
      - slot read, bank hit before 1 GB hit, PA assembly; response register
 
 A slot holds the tag, context, VA[56:0] and the number of the 1 GB entry that
-the lookup hit, which the response reads again at E7 to E8. The bank returns
-only the slot number, hit, PA[51:16] and permissions. A miss keeps its slot until
-the miss port has taken ``{ctx, VA[56:16]}`` from it.
+the lookup hit, which the response reads again at E7 to E8. The hit holds while
+that entry holds the slot's context and page. The 1 GB array reports every
+entry that a fill gives to a new page or a clear empties, in the first cycle in
+which the entry holds its new state, and a response formed in that cycle takes
+the outcome at once. A clear ends the hits on the entry. For a fill, each port
+compares the fill's page with one slot a cycle and with each slot as it is
+written, so a slot knows whether it holds that page before the fill places it,
+since a fill that takes a new entry has first visited all 16 entries, one a
+cycle. A later fill of the same page into the entry therefore restores the
+hit, also after the entry has held another page. Per-slot comparators against
+the changed page would cost about 3,700 cells at the north edge, where the
+slots sit, and left the top's routing congested (run r35). The bank returns only the slot number, hit,
+PA[51:16] and permissions. A miss keeps its slot until the miss port has taken
+``{ctx, VA[56:16]}`` from it.
+
+A result buffer holds the results of every port, in order, so its head can
+wait for a port whose arbiter serves other banks, and the results behind it
+wait too. Each cycle that a head waits costs its bank one read once the two
+cycles of slack in its credits are spent, because a bank that reads in every
+cycle also fills its buffer in every cycle. To keep the bank reading its
+queues for the other ports, each port's arbiter takes two heads a cycle: the
+one that it grants, and one more that moves into the port's park queue (four
+entries), which competes like a ninth bank. The park pick goes first to a head
+that has already waited, in round-robin order, and otherwise to the next head
+after the grant. Such a head comes from a buffer's stored entry, so its port is
+known early in the cycle and the pick adds little to the grant's path. A bank
+with idle cycles makes up its waits in them. A rail loss empties the park
+queues with the result buffers.
+
+The park queue costs about 2,600 cells in the top. Two designs that take every
+bank result as it arrives were tried and dropped (run r35): a buffer entry for
+every slot, written by any of eight banks in a cycle, added some 16,000 cells
+and left the top's placement with tens of thousands of tracks of overflow,
+and a park queue of 16 entries taking two heads a cycle added 15,000 cells
+and missed setup.
 
 Credits
 ^^^^^^^
@@ -106,7 +139,8 @@ path crosses it.
   port stream into one bank.
 * Result credits: each bank counts free entries of its result buffer in the
   top, ``RESULT_BUF_DEPTH`` = 8, and issues a lookup only with one in hand. The
-  top returns ``res_credit`` when an entry leaves its buffer.
+  top returns ``res_credit`` when an entry leaves its buffer. The loop is six
+  cycles, so a head may wait two cycles before the bank stops.
 * Operation credits: the sequencer counts free entries of each bank's
   operation FIFO, ``OP_FIFO_DEPTH`` = 4.
 
@@ -253,7 +287,8 @@ Top units
    * - ``atc_result_buf``
      - one bank's result buffer and its credit return
    * - ``atc_rsp_arb``
-     - one port's arbitration over eight banks and the top's own answers
+     - one port's arbitration over eight banks, its park queue and the top's
+       own answers
    * - ``atc_miss_arb``
      - miss port register and round-robin over 64 slots
    * - ``atc_maint_seq``
@@ -782,6 +817,13 @@ code now sets a sticky STATUS bit (FILL_ERR, INV_ERR). That change was the
 reason for release 1.4's functional ECO, described below. Release 1.5 lays both
 levels out again, so it rolls the change into ``rtl/`` and ``tb/``: the sources
 are, file for file, the patched copy that release 1.4's ECO was built from.
+
+Release 1.6 changes the RTL for three failing tests and lays both levels out
+again: the 1 GB hit that follows its entry and the park queues (Pipeline, and
+the reviews R3 and R4 in :doc:`design_review`), and the STATUS state code in
+the APB domain, which no longer has a reset, so that STATE keeps following the
+core through ``presetn`` as its synchroniser does. The test ports keep their
+constraints by mode, except that ``scan_en`` is now timed in ``scan_shift``.
 
 
 Release 1.4 ECO
