@@ -6,12 +6,14 @@ package atc_scoreboard_pkg;
   localparam longint LOOKUP_TIMEOUT = 4000;
   localparam longint INV_TIMEOUT = 20000;
   localparam int ERROR_LIMIT = 10;
+  localparam longint NO_LIMIT = 64'h7fff_ffff_ffff_ffff;
 
   typedef struct {
     bit [15:0] ctx;
     bit [56:0] va;
     bit has_expect;
     result_t expected;
+    int mark;
   } lookup_item_t;
 
   typedef struct {
@@ -22,6 +24,8 @@ package atc_scoreboard_pkg;
     int set2m;
     longint earliest_bank;
     longint earliest_giga;
+    longint latest_giga_search;
+    bit banks_on;
     bit may_miss;
     bit miss_claimed;
     bit has_expect;
@@ -43,9 +47,18 @@ package atc_scoreboard_pkg;
     longint deadline;
   } due_t;
 
+  // A 1 GB answer with the latest search and the earliest formation, counted in operations, that give it
+  typedef struct {
+    result_t result;
+    longint search;
+    longint formed;
+  } giga_option_t;
+
   // Each bank applies its fills and invalidations in acceptance order, so a lookup sees a prefix of its bank's
   // operations: at least those known applied when it was taken, at most those taken before its response. An
   // operation is known applied 256 cycles after it was taken with no invalidation ahead, or at a fencing inv_done.
+  // A lookup that finds a 1 GB entry shows that entry as it stands when its response is formed. Responses are formed
+  // in the order of their edges, and lookups search the entries in the order of their transfers.
   class atc_scoreboard;
     atc_ref_model model;
 
@@ -59,6 +72,11 @@ package atc_scoreboard_pkg;
     longint giga_applied;
     due_t giga_due[$];
     longint wipe_index[8];
+
+    // 1 GB operations that responses have shown applied, for the responses of later edges
+    longint giga_formed;
+    longint giga_formed_next;
+    longint giga_formed_edge;
 
     int pending_inv_bank[8];
     int pending_inv_total;
@@ -90,6 +108,7 @@ package atc_scoreboard_pkg;
     int max_hit_latency;
     int max_latency;
     int latency_limit;
+    int allowed_count;
 
     function new();
       model = new();
@@ -124,6 +143,9 @@ package atc_scoreboard_pkg;
       giga_due.delete();
       giga_first = 0;
       giga_applied = 0;
+      giga_formed = 0;
+      giga_formed_next = 0;
+      giga_formed_edge = -1;
       pending_inv_total = 0;
       inv_queue.delete();
       for (int p = 0; p < 4; p++) begin
@@ -236,6 +258,8 @@ package atc_scoreboard_pkg;
       record.set2m = int'(hash_set2m(item.ctx, item.va));
       record.earliest_bank = bank_applied[record.bank];
       record.earliest_giga = giga_applied;
+      record.latest_giga_search = NO_LIMIT;
+      record.banks_on = !banks_off;
       record.may_miss = at_edge <= may_miss_until;
       record.miss_claimed = 0;
       record.has_expect = item.has_expect;
@@ -346,17 +370,13 @@ package atc_scoreboard_pkg;
                 pending[p][t].earliest_bank < record.bank_index[pending[p][t].bank] + 1) begin
               pending[p][t].earliest_bank = record.bank_index[pending[p][t].bank] + 1;
             end
-            if (removes_giga(record.op, pending[p][t].ctx, pending[p][t].va) &&
-                pending[p][t].earliest_giga < record.giga_index + 1) begin
-              pending[p][t].earliest_giga = record.giga_index + 1;
-            end
           end
         end
       end
       pending_inv_total--;
     endfunction
 
-    // Whether an invalidation removes the translation of a lookup's 64 KB page, or its 1 GB entry
+    // Whether an invalidation removes the translation of a lookup's 64 KB page
     static function bit removes_page(op_t op, bit [15:0] ctx, bit [56:0] va);
       if (op.scope >= 2'd2) begin
         return 1;
@@ -365,18 +385,6 @@ package atc_scoreboard_pkg;
         return 0;
       end
       return op.scope == 2'd1 || page_in_range(va[56:16], op.va, op.pages);
-    endfunction
-
-    static function bit removes_giga(op_t op, bit [15:0] ctx, bit [56:0] va);
-      giga_t entry;
-      if (op.scope >= 2'd2) begin
-        return 1;
-      end
-      if (op.ctx != ctx) begin
-        return 0;
-      end
-      entry = '{valid: 1'b1, ctx: ctx, vtag: va[56:30], pa: '0, perm: '0};
-      return op.scope == 2'd1 || giga_in_range(entry, op);
     endfunction
 
     // Power
@@ -460,19 +468,90 @@ package atc_scoreboard_pkg;
       end
     endfunction
 
-    function void giga_candidates(lookup_record_t record, ref result_t list[$]);
+    // Position j holds the 1 GB entries after the operations up to giga_first + j
+    function void giga_positions(ref giga_array_t states[$]);
       giga_array_t giga;
-      longint count;
       giga = model.giga;
-      count = giga_first;
-      if (count >= record.earliest_giga) begin
-        add_result(list, lookup_giga(giga, record.ctx, record.va));
-      end
+      states.delete();
+      states.push_back(giga);
       foreach (giga_log[i]) begin
         apply_to_giga(giga, giga_log[i]);
-        count++;
-        if (count >= record.earliest_giga) begin
-          add_result(list, lookup_giga(giga, record.ctx, record.va));
+        states.push_back(giga);
+      end
+    endfunction
+
+    static function int giga_entry_of(giga_array_t a, bit [15:0] ctx, bit [56:0] va);
+      for (int i = 0; i < 16; i++) begin
+        if (a.entry[i].valid && a.entry[i].ctx == ctx && a.entry[i].vtag == va[56:30]) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function result_t giga_entry_result(giga_t entry, bit [15:0] ctx, bit [56:0] va);
+      result_t result;
+      result = '0;
+      if (entry.valid && entry.ctx == ctx && entry.vtag == va[56:30]) begin
+        result.hit = 1'b1;
+        result.page_class = 2'(CLASS_1G);
+        result.pa = {entry.pa, va[29:0]};
+        result.perm = entry.perm;
+      end
+      return result;
+    endfunction
+
+    // An operation that changes one entry at most is seen whole. One that clears several entries is applied one
+    // entry at a time, so a response can show some of its clears and not yet others.
+    static function bit changes_one_entry(giga_array_t earlier, giga_array_t later);
+      int count;
+      count = 0;
+      for (int i = 0; i < 16; i++) begin
+        count += int'(earlier.entry[i] != later.entry[i]);
+      end
+      return count <= 1;
+    endfunction
+
+    static function void add_giga_option(ref giga_option_t list[$], input result_t result, input longint search,
+                                         input longint formed);
+      foreach (list[i]) begin
+        if (list[i].result == result) begin
+          if (search > list[i].search) begin
+            list[i].search = search;
+          end
+          if (formed < list[i].formed) begin
+            list[i].formed = formed;
+          end
+          return;
+        end
+      end
+      list.push_back('{result: result, search: search, formed: formed});
+    endfunction
+
+    // The lookup searches at a position from earliest_giga to latest_giga_search and its response is formed at a
+    // later one, from formed_floor on. It shows the entry that its search found as that entry stands when formed.
+    function void giga_candidates(lookup_record_t record, giga_array_t states[$], longint formed_floor,
+                                  ref giga_option_t list[$]);
+      longint first_search;
+      longint last_search;
+      longint first_formed;
+      longint from;
+      int entry;
+      first_search = record.earliest_giga - giga_first;
+      last_search = record.latest_giga_search - giga_first;
+      if (last_search > longint'(states.size()) - 1) begin
+        last_search = longint'(states.size()) - 1;
+      end
+      first_formed = formed_floor - giga_first;
+      for (longint search = first_search; search <= last_search; search++) begin
+        from = search > first_formed ? search : first_formed;
+        entry = giga_entry_of(states[search], record.ctx, record.va);
+        if (entry < 0) begin
+          add_giga_option(list, '0, search, from);
+        end else begin
+          for (longint formed = from; formed < longint'(states.size()); formed++) begin
+            add_giga_option(list, giga_entry_result(states[formed].entry[entry], record.ctx, record.va), search, formed);
+          end
         end
       end
     endfunction
@@ -495,15 +574,47 @@ package atc_scoreboard_pkg;
       return a.hit == b.hit && a.pa == b.pa && a.perm == b.perm;
     endfunction
 
+    // What a response shows of the 1 GB entries holds for the responses of later edges, and for the searches of
+    // lookups taken before it while the banks were on
+    function void learn_giga(lookup_record_t record, giga_array_t states[$], longint search, longint formed,
+                             longint at_edge);
+      longint last;
+      longint bound;
+      last = longint'(states.size()) - 1;
+      if (formed > 0 && formed <= last) begin
+        bound = giga_first + (changes_one_entry(states[formed - 1], states[formed]) ? formed : formed - 1);
+        if (bound > giga_formed_next) begin
+          giga_formed_next = bound;
+          giga_formed_edge = at_edge;
+        end
+      end
+      if (record.banks_on && search >= 0 && search < last) begin
+        bound = giga_first + (changes_one_entry(states[search], states[search + 1]) ? search : search + 1);
+        for (int p = 0; p < 4; p++) begin
+          for (int t = 0; t < 256; t++) begin
+            if (pending_valid[p][t] && pending[p][t].banks_on && pending[p][t].at_edge < record.at_edge &&
+                pending[p][t].latest_giga_search > bound) begin
+              pending[p][t].latest_giga_search = bound;
+            end
+          end
+        end
+      end
+    endfunction
+
     // rail_ok low: no bank can have produced this response
     function void response(int port, bit [7:0] tag, bit hit, bit [51:0] pa, bit [3:0] perm, longint at_edge,
                            bit rail_ok);
       lookup_record_t record;
       result_t seen;
       result_t bank_list[$];
-      result_t giga_list[$];
+      giga_array_t states[$];
+      giga_option_t giga_list[$];
+      result_t outcomes[$];
+      result_t outcome;
+      longint latest_search;
+      longint earliest_formed;
       bit matched;
-      bit ambiguous_now;
+      bit known;
       int latency;
       string allowed;
       bit [56:0] key;
@@ -538,7 +649,6 @@ package atc_scoreboard_pkg;
         end
       end
       seen = '{hit: hit, page_class: 2'd0, pa: hit ? pa : 52'd0, perm: hit ? perm : 4'd0};
-      ambiguous_now = 0;
 
       // every allowed state
       if (rail_ok) begin
@@ -546,26 +656,48 @@ package atc_scoreboard_pkg;
       end else begin
         bank_list.push_back('0);
       end
-      giga_candidates(record, giga_list);
+      if (at_edge > giga_formed_edge && giga_formed_next > giga_formed) begin
+        giga_formed = giga_formed_next;
+      end
+      giga_positions(states);
+      giga_candidates(record, states, giga_applied > giga_formed ? giga_applied : giga_formed, giga_list);
       matched = record.may_miss && !hit;
-      allowed = "";
+      latest_search = -1;
+      earliest_formed = NO_LIMIT;
       foreach (bank_list[i]) begin
         foreach (giga_list[j]) begin
-          if (same_result(combine(bank_list[i], giga_list[j]), seen)) begin
+          outcome = combine(bank_list[i], giga_list[j].result);
+          if (same_result(outcome, seen)) begin
             matched = 1;
+            if (giga_list[j].search > latest_search) begin
+              latest_search = giga_list[j].search;
+            end
+            if (giga_list[j].formed < earliest_formed) begin
+              earliest_formed = giga_list[j].formed;
+            end
           end
-          if (!same_result(combine(bank_list[i], giga_list[j]), combine(bank_list[0], giga_list[0]))) begin
-            ambiguous_now = 1;
+          known = 0;
+          foreach (outcomes[k]) begin
+            known = known || same_result(outcomes[k], outcome);
           end
-          allowed = {allowed, " [", result_text(combine(bank_list[i], giga_list[j])), "]"};
+          if (!known) begin
+            outcomes.push_back(outcome);
+          end
         end
       end
-      if (ambiguous_now || record.may_miss) begin
+      allowed_count = outcomes.size();
+      allowed = outcomes.size() == 0 ? " none" : "";
+      foreach (outcomes[k]) begin
+        allowed = {allowed, " [", result_text(outcomes[k]), "]"};
+      end
+      if (outcomes.size() > 1 || record.may_miss) begin
         ambiguous++;
       end
       if (!matched) begin
         error($sformatf("port %0d tag %0h ctx %04h va %015h (lookup edge %0d, response edge %0d): %s, allowed%s",
                         port, tag, record.ctx, record.va, record.at_edge, at_edge, result_text(seen), allowed));
+      end else if (!(record.may_miss && !hit)) begin
+        learn_giga(record, states, latest_search, earliest_formed, at_edge);
       end
       if (record.has_expect) begin
         expected_checked++;
@@ -635,6 +767,16 @@ package atc_scoreboard_pkg;
         count += int'(pending_valid[port][t]);
       end
       return count;
+    endfunction
+
+    // Replacement pointer of the 1 GB entries once every operation taken so far is applied
+    function int giga_pointer();
+      giga_array_t giga;
+      giga = model.giga;
+      foreach (giga_log[i]) begin
+        apply_to_giga(giga, giga_log[i]);
+      end
+      return int'(giga.pointer);
     endfunction
 
     function int invs_held();

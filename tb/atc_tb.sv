@@ -30,6 +30,8 @@ module atc_tb;
   localparam int LOOK_STREAM = 3;
   localparam int LOOK_MISSES = 4;
   localparam int LOOK_GIGA = 5;
+  localparam int LOOK_MIXED = 6;
+  localparam int LOOK_REREAD = 7;
   localparam int FILL_IDLE = 0;
   localparam int FILL_RANDOM = 1;
   localparam int FILL_AIMED = 2;
@@ -43,6 +45,9 @@ module atc_tb;
   // The top answers a port's lookups one a cycle while the banks are off, and a lookup waits for at most the
   // other 15 of its port
   localparam int OWN_LATENCY_LIMIT = 20;
+
+  // A hit that meets no bank conflict is answered within this many cycles
+  localparam int HIT_LATENCY_LIMIT = 8;
 
   // Clocks and resets
   real period_ns = 0.941;
@@ -380,6 +385,7 @@ module atc_tb;
     item.va = va;
     item.has_expect = 0;
     item.expected = '0;
+    item.mark = 0;
     return item;
   endfunction
 
@@ -501,6 +507,94 @@ module atc_tb;
     return item;
   endfunction
 
+  // A translation of the bank's pool, so that the lookup hits
+  function automatic lookup_item_t pool_hit(int bank);
+    lookup_item_t item;
+    item = pool[bank][random_below(pool[bank].size())];
+    item.va[15:0] = 16'(rand32());
+    return item;
+  endfunction
+
+  // Mixed load: each port sends its share in percent to one bank, the rest to the other seven
+  int mixed_bank = 0;
+  int mixed_share [4] = '{default: 0};
+
+  function automatic lookup_item_t mixed_lookup(int port);
+    if (chance(mixed_share[port])) begin
+      return pool_hit(mixed_bank);
+    end
+    return pool_hit((mixed_bank + 1 + random_below(7)) % 8);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Marked lookups: the edges of their transfer and response, and their answers
+
+  localparam int MARK_LIMIT = 1024;
+
+  int marks_used = 0;
+  longint mark_sent [MARK_LIMIT];
+  longint mark_answered [MARK_LIMIT];
+  result_t mark_result [MARK_LIMIT];
+  int mark_allowed [MARK_LIMIT];
+  bit mark_case [MARK_LIMIT];
+  bit [56:0] mark_va [MARK_LIMIT];
+
+  function automatic lookup_item_t marked(lookup_item_t item);
+    if (marks_used + 1 >= MARK_LIMIT) begin
+      scoreboard.error("too many marked lookups");
+      return item;
+    end
+    marks_used++;
+    item.mark = marks_used;
+    mark_sent[marks_used] = -1;
+    mark_answered[marks_used] = -1;
+    mark_allowed[marks_used] = 0;
+    mark_case[marks_used] = 0;
+    mark_va[marks_used] = item.va;
+    return item;
+  endfunction
+
+  // 1 GB re-read cases: every port alternates between a lookup into reread_bank, which keeps the bank busy, and a
+  // probe of page X in another bank, or with reread_probe_percent set, probes with that chance. The bank lookups of
+  // the ports in reread_targets are lookups of X as well, marked as the case's lookups, and those of the other ports
+  // are of other contexts. With reread_other set, every fourth probe is of page Y instead of X.
+  int reread_bank = 0;
+  bit [3:0] reread_targets = 4'b0111;
+  bit reread_probe [4] = '{default: 0};
+  int reread_probe_percent = 0;
+  int reread_turn = 0;
+  bit [15:0] reread_ctx = '0;
+  bit [56:0] reread_va = '0;
+  bit reread_other = 0;
+  bit [56:0] reread_other_va = '0;
+
+  function automatic lookup_item_t reread_lookup(int port);
+    bit [15:0] ctx;
+    bit [56:0] page;
+    lookup_item_t item;
+    reread_probe[port] = reread_probe_percent > 0 ? chance(reread_probe_percent) : !reread_probe[port];
+    if (reread_probe[port]) begin
+      reread_turn++;
+      page = reread_other && reread_turn % 4 == 0 ? reread_other_va : reread_va;
+      return marked(plain_lookup(reread_ctx, aim_bank({page[56:30], 30'(rand32())}, reread_ctx,
+                                                      (reread_bank + 1 + reread_turn % 7) % 8)));
+    end
+    if (reread_targets[port]) begin
+      item = plain_lookup(reread_ctx, {reread_va[56:16], 16'(rand32())});
+      if (port != 0) begin
+        item.va = aim_bank({reread_va[56:30], 30'(rand32())}, reread_ctx, reread_bank);
+      end
+      item = marked(item);
+      mark_case[item.mark] = 1;
+      return item;
+    end
+    ctx = test_ctx();
+    if (ctx == reread_ctx) begin
+      ctx = ~ctx;
+    end
+    return plain_lookup(ctx, aim_bank(57'(rand64()), ctx, reread_bank));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Generators, one call a cycle
 
@@ -516,6 +610,8 @@ module atc_tb;
             end
           end
           LOOK_GIGA: look_queue[p].push_back(giga_lookup(aimed_bank[p]));
+          LOOK_MIXED: look_queue[p].push_back(mixed_lookup(p));
+          LOOK_REREAD: look_queue[p].push_back(reread_lookup(p));
           LOOK_MISSES: begin
             bit [15:0] ctx;
             ctx = test_ctx();
@@ -592,6 +688,66 @@ module atc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Lookups by port and tag from transfer to response
+
+  longint sent_edge [4][256];
+  int sent_bank [4][256];
+  int sent_mark [4][256];
+  bit sent_open [4][256];
+
+  // Per edge while recording: the answers to lookups of mixed_bank on each port, and whether each port had one
+  // waiting. A lookup counts as waiting for its answer from HIT_LATENCY_LIMIT edges after its transfer until its
+  // response, since no lookup can be answered sooner.
+  bit bank_recording = 0;
+  longint bank_first_edge = 0;
+  int bank_answers [4][$];
+  bit bank_waiting [4][$];
+
+  function automatic void note_transfer(int port, bit [7:0] tag, lookup_item_t item, longint at_edge);
+    sent_edge[port][tag] = at_edge;
+    sent_bank[port][tag] = int'(hash_bank(item.ctx, item.va));
+    sent_mark[port][tag] = item.mark;
+    sent_open[port][tag] = 1;
+    if (item.mark > 0) begin
+      mark_sent[item.mark] = at_edge;
+    end
+  endfunction
+
+  function automatic void note_bank_edge(longint at_edge);
+    bit waiting;
+    if (bank_answers[0].size() == 0) begin
+      bank_first_edge = at_edge;
+    end
+    for (int p = 0; p < 4; p++) begin
+      waiting = 0;
+      for (int t = 0; t < 256; t++) begin
+        if (sent_open[p][t] && sent_bank[p][t] == mixed_bank && sent_edge[p][t] <= at_edge - HIT_LATENCY_LIMIT) begin
+          waiting = 1;
+        end
+      end
+      bank_waiting[p].push_back(waiting);
+      bank_answers[p].push_back(0);
+    end
+  endfunction
+
+  function automatic void note_answer(int port, bit [7:0] tag, bit hit, bit [51:0] pa, bit [3:0] perm, longint at_edge);
+    int mark;
+    if (!sent_open[port][tag]) begin
+      return;
+    end
+    mark = sent_mark[port][tag];
+    if (mark > 0) begin
+      mark_answered[mark] = at_edge;
+      mark_result[mark] = '{hit: hit, page_class: 2'd0, pa: hit ? pa : 52'd0, perm: hit ? perm : 4'd0};
+      mark_allowed[mark] = scoreboard.allowed_count;
+    end
+    if (bank_recording && sent_bank[port][tag] == mixed_bank) begin
+      bank_answers[port][bank_answers[port].size() - 1]++;
+    end
+    sent_open[port][tag] = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Engine: at each falling edge of clk, observe what the next rising edge samples, then drive
 
   always @(posedge clk) begin
@@ -636,12 +792,16 @@ module atc_tb;
     end
 
     // outputs sampled at the coming edge
+    if (bank_recording) begin
+      note_bank_edge(at_edge);
+    end
     for (int p = 0; p < 4; p++) begin
       if (rsp_valid[p]) begin
         if ($isunknown({rsp_tag[p], rsp_hit[p], rsp_pa[p], rsp_perm[p]})) begin
           scoreboard.error($sformatf("port %0d: unknown response fields", p));
         end
         scoreboard.response(p, rsp_tag[p], rsp_hit[p], rsp_pa[p], rsp_perm[p], at_edge, rail_ok);
+        note_answer(p, rsp_tag[p], rsp_hit[p], rsp_pa[p], rsp_perm[p], at_edge);
         responses_seen++;
         port_responses_seen[p]++;
       end
@@ -714,6 +874,7 @@ module atc_tb;
     for (int p = 0; p < 4; p++) begin
       if (look_offer[p] && req_ready[p]) begin
         scoreboard.lookup_transfer(p, req_tag[p], look_item[p], at_edge);
+        note_transfer(p, req_tag[p], look_item[p], at_edge);
         look_taken[p] = 1;
         look_transfers[p]++;
         last_look_edge[p] = at_edge;
@@ -1201,6 +1362,9 @@ module atc_tb;
     scoreboard.reset();
     for (int p = 0; p < 4; p++) begin
       look_taken[p] = 0;
+      for (int t = 0; t < 256; t++) begin
+        sent_open[p][t] = 0;
+      end
     end
     fill_taken = 0;
     inv_taken = 0;
@@ -1967,6 +2131,8 @@ module atc_tb;
     expect_error_bits($realtime, 2'b00, "fills of sizes 0 to 2");
     replacement_sweep();
     giga_every_port();
+    giga_reread_case(1'b1);
+    giga_return_case();
   endtask
 
   // Replacement bits of every set of every bank. In each set, A and B take the empty ways and A extends, which
@@ -2531,6 +2697,7 @@ module atc_tb;
     wait_quiet();
     power_up();
     range_start_sweep();
+    giga_reread_case(1'b0);
   endtask
 
   // An entry aimed at a bank, in the pages of VA[high-1:low] above base, any one of them set
@@ -2612,6 +2779,344 @@ module atc_tb;
       end
     end
     fence();
+  endtask
+
+  // A 1 GB entry of page X is freed by a one-page range inside X and, with refill set, written again with X and a new
+  // address by the fill behind the invalidation. Lookups of X that found the entry and wait behind a busy bank must
+  // show the entry as it stands when their responses are formed. For such a lookup, a lookup of X taken after it that
+  // still gets the old address shows that it found the entry before the change, and a response before its own that
+  // shows the new state shows that its response is formed after the change. At least one lookup must meet both.
+  task automatic giga_reread_case(input bit refill);
+    bit [15:0] ctx;
+    bit [56:0] va;
+    bit [56:0] range_va;
+    bit [35:0] old_pa;
+    bit [35:0] new_pa;
+    bit [3:0] new_perm;
+    string name;
+    longint change_edge;
+    bit found;
+    bit changed;
+    int lookups;
+    int met;
+    int first;
+
+    // A in entry 0 and X in entry 1, or other pages in entries 0 to 14 and X in entry 15
+    ctx = 16'hfb69;
+    va = refill ? aim_bank(57'h117_524f_2ed0_b875, ctx, 6) : 57'h117_524f_2ed0_b875;
+    range_va = {41'h117_524f_28ef, 16'h0000};
+    old_pa = {22'h111, 14'h0000};
+    new_pa = {22'h222, 14'h0000};
+    new_perm = 4'h3;
+    name = "freed";
+    if (refill) begin
+      name = "freed and filled again";
+    end
+    invalidate(scope_inv(ctx, 2'd2));
+    fence();
+    for (int i = 0; i < (refill ? 15 : 1); i++) begin
+      fill(2'd2, ctx, {va[56:30] ^ 27'(i * 4099 + 77), 30'(rand32())}, 36'(rand64()), 4'(rand32()));
+    end
+    fill(2'd2, ctx, va, old_pa, 4'h1);
+    fence();
+
+    // the bank's queues fill, then the change comes
+    reread_ctx = ctx;
+    reread_va = va;
+    reread_bank = int'(hash_bank(ctx, va));
+    reread_targets = 4'b0111;
+    marks_used = 0;
+    look_mode = LOOK_REREAD;
+    look_percent = 100;
+    wait_cycles(60);
+    change_edge = last_inv_edge;
+    invalidate(range_inv(ctx, range_va, 1));
+    if (refill) begin
+      fill(2'd2, ctx, va, new_pa, new_perm);
+    end
+    while (last_inv_edge == change_edge) begin
+      @(posedge clk);
+    end
+    change_edge = last_inv_edge;
+    wait_cycles(100);
+    stop_traffic();
+    wait_quiet();
+
+    // lookups that found the entry before the change and formed their responses after it
+    lookups = 0;
+    met = 0;
+    first = 0;
+    for (int m = 1; m <= marks_used; m++) begin
+      if (!mark_case[m] || mark_answered[m] < 0) begin
+        continue;
+      end
+      lookups++;
+      found = 0;
+      changed = 0;
+      for (int n = 1; n <= marks_used; n++) begin
+        if (mark_answered[n] < 0) begin
+          continue;
+        end
+        if (mark_sent[n] > mark_sent[m] && mark_result[n].hit && mark_result[n].pa[51:30] == old_pa[35:14] &&
+            mark_result[n].perm == 4'h1) begin
+          found = 1;
+        end
+        if (mark_answered[n] < mark_answered[m] &&
+            (refill ? mark_result[n].hit && mark_result[n].pa[51:30] == new_pa[35:14] && mark_result[n].perm == new_perm
+                    : !mark_result[n].hit)) begin
+          changed = 1;
+        end
+      end
+      if (found && changed) begin
+        met++;
+        if (first == 0) begin
+          first = m;
+        end
+        if (mark_allowed[m] != 1) begin
+          scoreboard.error($sformatf("1 GB entry %s: the scoreboard allowed %0d answers to the lookup of X taken at edge %0d",
+                                     name, mark_allowed[m], mark_sent[m]));
+        end
+      end
+    end
+    if (met == 0) begin
+      scoreboard.error($sformatf("1 GB entry %s: none of %0d lookups of X in bank %0d found the entry before the change and formed its response after it",
+                                 name, lookups, reread_bank));
+    end else begin
+      $display("- 1 GB entry %s: invalidation at edge %0d, %0d of %0d lookups of X in bank %0d met the window, the first taken at edge %0d and answered at edge %0d",
+               name, change_edge, met, lookups, reread_bank, mark_sent[first], mark_answered[first]);
+    end
+  endtask
+
+  // A 1 GB entry goes from page X to page Y and back to X while lookups of X that found it wait behind a busy bank.
+  // The entries hold 16 pages with X in the one that the replacement pointer names, so a fill of Y replaces X, a
+  // one-page range inside Y frees the entry, and a fill of X with a new address takes it again as the lowest free
+  // one. A lookup searches the entries as they stand after its transfer edge and forms its response from them as
+  // they stand two edges before the response is sampled. So a lookup of X found the entry when a response formed
+  // after its transfer still showed the old address. It formed its response after X left the entry when a miss was
+  // answered at its edge or before, and after the refill when the new address was, or when a lookup taken after the
+  // first miss was formed and before its own response was formed got the new address. Such a lookup must show a
+  // miss or the new address, and the new address once the refill is shown. The refill comes about 35 cycles after
+  // Y takes the entry, so each trial starts the change at another offset into the traffic, and both windows must be
+  // met.
+  task automatic giga_return_case();
+    localparam int TRIALS = 6;
+    localparam longint FORM_OFFSET = 2;
+    bit [15:0] ctx;
+    bit [56:0] x_va;
+    bit [56:0] y_va;
+    bit [56:0] y_range_va;
+    bit [35:0] old_pa;
+    bit [35:0] new_pa;
+    bit [35:0] y_pa;
+    bit [3:0] old_perm;
+    bit [3:0] new_perm;
+    bit [3:0] y_perm;
+    int entry;
+    int bank;
+    longint change_edge;
+    longint last_old;
+    longint first_miss;
+    longint first_new;
+    longint longest;
+    bit is_old [MARK_LIMIT];
+    bit is_new [MARK_LIMIT];
+    bit is_miss [MARK_LIMIT];
+    bit found;
+    bit found_later;
+    bit removed;
+    bit refilled;
+    bit refilled_before;
+    int lookups;
+    int y_hits;
+    int met_removed;
+    int met_refill;
+    int removed_total;
+    int refill_total;
+    int first;
+    result_t seen;
+
+    ctx = test_ctx();
+    invalidate(scope_inv(ctx, 2'd2));
+    fence();
+    removed_total = 0;
+    refill_total = 0;
+    longest = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+
+      // X in the entry that the pointer names, 15 other pages around it
+      entry = scoreboard.giga_pointer();
+      bank = random_below(8);
+      x_va = aim_bank(57'(rand64()), ctx, bank);
+      y_va = {x_va[56:30] ^ 27'h555_5555, 30'h0};
+      y_range_va = aim_bank({y_va[56:30], 30'(rand32())}, ctx, (bank + 1 + random_below(7)) % 8);
+      y_range_va[15:0] = 16'h0000;
+      old_pa = 36'(rand64());
+      new_pa = old_pa ^ {22'(1 + random_below(1000)), 14'h0000};
+      y_pa = 36'(rand64());
+      old_perm = 4'(rand32());
+      new_perm = ~old_perm;
+      y_perm = 4'(rand32());
+      for (int i = 0; i < 16; i++) begin
+        if (i == entry) begin
+          fill(2'd2, ctx, x_va, old_pa, old_perm);
+        end else begin
+          fill(2'd2, ctx, {x_va[56:30] ^ 27'(i * 4099 + 77), 30'(rand32())}, 36'(rand64()), 4'(rand32()));
+        end
+      end
+      fence();
+
+      // the bank's queues fill, then X goes to Y and back
+      reread_ctx = ctx;
+      reread_va = x_va;
+      reread_bank = bank;
+      reread_targets = 4'b1111;
+      reread_probe_percent = 50;
+      reread_other = 1;
+      reread_other_va = y_va;
+      marks_used = 0;
+      look_mode = LOOK_REREAD;
+      look_percent = 100;
+      wait_cycles(60 + 5 * trial);
+      change_edge = cycle;
+      fill(2'd2, ctx, y_va, y_pa, y_perm);
+      invalidate(range_inv(ctx, y_range_va, 1));
+      fill(2'd2, ctx, x_va, new_pa, new_perm);
+      while (op_queue.size() > 0 || fill_offer) begin
+        @(posedge clk);
+      end
+      wait_cycles(100);
+      stop_traffic();
+      wait_quiet();
+
+      // answers to X: the old address, then misses, and the new address from the refill on
+      last_old = -1;
+      first_miss = -1;
+      first_new = -1;
+      y_hits = 0;
+      for (int n = 1; n <= marks_used; n++) begin
+        is_old[n] = 0;
+        is_new[n] = 0;
+        is_miss[n] = 0;
+        if (mark_answered[n] < 0) begin
+          continue;
+        end
+        seen = mark_result[n];
+        if (mark_va[n][56:30] == y_va[56:30]) begin
+          if (seen.hit && seen.pa == giga_pa(y_pa, mark_va[n]) && seen.perm == y_perm) begin
+            y_hits++;
+          end else if (seen.hit) begin
+            scoreboard.error($sformatf("1 GB entry back to X: a lookup of Y taken at edge %0d was answered with pa %013h perm %h",
+                                       mark_sent[n], seen.pa, seen.perm));
+          end
+          continue;
+        end
+        is_miss[n] = !seen.hit;
+        is_old[n] = seen.hit && seen.pa == giga_pa(old_pa, mark_va[n]) && seen.perm == old_perm;
+        is_new[n] = seen.hit && seen.pa == giga_pa(new_pa, mark_va[n]) && seen.perm == new_perm;
+        if (seen.hit && !is_old[n] && !is_new[n]) begin
+          scoreboard.error($sformatf("1 GB entry back to X: a lookup of X taken at edge %0d was answered with pa %013h perm %h",
+                                     mark_sent[n], seen.pa, seen.perm));
+        end
+        if (is_old[n] && mark_answered[n] > last_old) begin
+          last_old = mark_answered[n];
+        end
+        if (is_miss[n] && (first_miss < 0 || mark_answered[n] < first_miss)) begin
+          first_miss = mark_answered[n];
+        end
+        if (is_new[n] && (first_new < 0 || mark_answered[n] < first_new)) begin
+          first_new = mark_answered[n];
+        end
+      end
+      if (first_miss >= 0 && last_old >= first_miss) begin
+        scoreboard.error($sformatf("1 GB entry back to X: the old address of X was answered at edge %0d, after a miss at edge %0d",
+                                   last_old, first_miss));
+      end
+      if (first_new >= 0 && last_old >= first_new) begin
+        scoreboard.error($sformatf("1 GB entry back to X: the old address of X was answered at edge %0d, after the new one at edge %0d",
+                                   last_old, first_new));
+      end
+
+      // lookups that found X and formed their responses after X left the entry, or after the refill
+      lookups = 0;
+      met_removed = 0;
+      met_refill = 0;
+      first = 0;
+      for (int m = 1; m <= marks_used; m++) begin
+        if (!mark_case[m] || mark_answered[m] < 0) begin
+          continue;
+        end
+        lookups++;
+        if (mark_answered[m] - mark_sent[m] > longest) begin
+          longest = mark_answered[m] - mark_sent[m];
+        end
+        found = 0;
+        found_later = 0;
+        removed = 0;
+        refilled = 0;
+        refilled_before = 0;
+        for (int n = 1; n <= marks_used; n++) begin
+          if (n == m || mark_answered[n] < 0) begin
+            continue;
+          end
+          found = found || (is_old[n] && mark_answered[n] - FORM_OFFSET >= mark_sent[m]);
+          found_later = found_later || (is_old[n] && mark_sent[n] > mark_sent[m]);
+          refilled_before = refilled_before || (is_new[n] && mark_answered[n] < mark_answered[m]);
+          removed = removed || (is_miss[n] && mark_answered[n] <= mark_answered[m]);
+          refilled = refilled || (is_new[n] && (mark_answered[n] <= mark_answered[m] ||
+                                                (first_miss >= 0 && mark_sent[n] >= first_miss - FORM_OFFSET &&
+                                                 mark_sent[n] <= mark_answered[m] - FORM_OFFSET)));
+        end
+        if (!found) begin
+          continue;
+        end
+        seen = mark_result[m];
+        if (refilled) begin
+          met_refill++;
+          if (first == 0) begin
+            first = m;
+          end
+          if (!is_new[m]) begin
+            scoreboard.error($sformatf("1 GB entry back to X: the lookup of X taken at edge %0d found the entry and was answered at edge %0d, after the refill, with %s",
+                                       mark_sent[m], mark_answered[m],
+                                       seen.hit ? $sformatf("pa %013h perm %h", seen.pa, seen.perm) : "a miss"));
+          end
+          if (found_later && refilled_before && mark_allowed[m] != 1) begin
+            scoreboard.error($sformatf("1 GB entry back to X: the scoreboard allowed %0d answers to the lookup of X taken at edge %0d",
+                                       mark_allowed[m], mark_sent[m]));
+          end
+        end else if (removed) begin
+          met_removed++;
+          if (!is_miss[m] && !is_new[m]) begin
+            scoreboard.error($sformatf("1 GB entry back to X: the lookup of X taken at edge %0d found the entry and was answered at edge %0d, after X left it, with pa %013h perm %h",
+                                       mark_sent[m], mark_answered[m], seen.pa, seen.perm));
+          end
+        end
+      end
+      $display("- 1 GB entry back to X, trial %0d: entry %0d, bank %0d, change from edge %0d, %0d answers of Y hit, %0d of %0d lookups of X found the entry and were answered after X left it, %0d after the refill%s",
+               trial, entry, bank, change_edge, y_hits, met_removed, lookups, met_refill,
+               met_refill > 0 ? $sformatf(", the first taken at edge %0d and answered at edge %0d", mark_sent[first],
+                                          mark_answered[first]) : "");
+      removed_total += met_removed;
+      refill_total += met_refill;
+      invalidate(scope_inv(ctx, 2'd1));
+      fence();
+    end
+    reread_probe_percent = 0;
+    reread_other = 0;
+    reread_targets = 4'b0111;
+    $display("- 1 GB entry back to X: longest wait of a lookup of X in the busy bank %0d cycles", longest);
+    if (removed_total == 0) begin
+      scoreboard.error($sformatf("1 GB entry back to X: in %0d trials no lookup of X found the entry and formed its response after X left it",
+                                 TRIALS));
+    end
+    // A lookup must wait about 38 cycles to search before the first change and answer after the refill,
+    // longer than the block lets a lookup of a busy bank wait, so that window may stay unreached. It is
+    // reported as such, and every answer that does reach it is judged above.
+    $display("FIGURE giga_return_refill_lookups %0d", refill_total);
+    if (refill_total == 0) begin
+      $display("- 1 GB entry back to X: NOT REACHED, in %0d trials no lookup of X found the entry and formed its response after the refill, the longest waited %0d cycles",
+               TRIALS, longest);
+    end
   endtask
 
   // Power-down and power-up over APB, lookups in every phase
@@ -2785,6 +3290,64 @@ module atc_tb;
     wait_quiet();
   endtask
 
+  // A STATUS read held across presetn alone, its setup phase at a pclk edge during the reset (setup_edge 0) or at
+  // the given edge after the release, and its access phase waiting for apb_pready. The banks stay on, so the read
+  // shows ON.
+  task automatic status_read_across_apb_reset(input int setup_edge);
+    bit [31:0] data;
+    int waited;
+    real asserted_ns;
+    string when;
+    when = $sformatf("at pclk edge %0d after presetn", setup_edge);
+    if (setup_edge == 0) begin
+      when = "during presetn";
+    end
+    @(posedge pclk);
+    #2;
+    asserted_ns = $realtime;
+    assert_apb_reset();
+    if (setup_edge == 0) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDR_STATUS;
+      @(posedge pclk);
+      #2;
+      apb_penable = 1'b1;
+    end
+    #(asserted_ns + APB_RESET_NS - $realtime);
+    release_apb_reset();
+    if (setup_edge > 0) begin
+      repeat (setup_edge - 1) begin
+        @(posedge pclk);
+      end
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDR_STATUS;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1'b1;
+    end
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 20) begin
+      @(negedge pclk);
+      waited++;
+    end
+    data = apb_prdata;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (waited >= 20) begin
+      scoreboard.error($sformatf("STATUS read with its setup phase %s: no apb_pready in 20 pclk cycles", when));
+    end else if (data[2:0] != 3'(STATE_ON) || data[4] != 1'b1) begin
+      scoreboard.error($sformatf("STATUS read with its setup phase %s reads %08h: STATE %0d and PWR_GOOD %b while the banks are on",
+                                 when, data, data[2:0], data[4]));
+    end
+  endtask
+
   // rst_n and presetn alone, together, in mid-traffic and across APB transfers
   task automatic run_resets();
     bit [31:0] data;
@@ -2877,6 +3440,12 @@ module atc_tb;
     // ERR_CLR cleared by presetn lets reserved codes set the bits again
     send_reserved(1'b1, 1'b1);
     expect_error_bits(last_reserved_ns(), 2'b11, "reserved codes after presetn cleared ERR_CLR");
+
+    // presetn alone with a STATUS read begun during it, in the first cycle after it and in the next two
+    for (int setup_edge = 0; setup_edge < 4; setup_edge++) begin
+      wait_cycles(200);
+      status_read_across_apb_reset(setup_edge);
+    end
 
     // presetn with the banks off powers them up
     power_down();
@@ -3002,6 +3571,141 @@ module atc_tb;
     miss_mode = MISS_READY;
   endtask
 
+  // Hits under a mixed load, no fills or invalidations, with each port sending its share in percent to one bank. The
+  // answers over the whole interval are judged against the bank's figures, less the results that can still wait for
+  // their ports at its end. The windows of 17 and 16 are reported: the bank's reads keep those figures, but a port's
+  // response register takes one result a cycle, so a result that waits for its port is answered late.
+  task automatic mixed_bank_load(input string name, input int share [4], input int cycles, input bit need_port_windows);
+    int length;
+    int answered;
+    int port_answered [4];
+    int port_total [4];
+    bit waiting;
+    bit all_waiting;
+    bit always_waiting;
+    bit always_all_waiting;
+    longint total;
+    longint floor_total;
+    longint floor_port;
+    int worst;
+    longint worst_edge;
+    int port_worst;
+    int worst_port;
+    longint port_worst_edge;
+    int windows;
+    int port_windows;
+    mixed_bank = random_below(8);
+    mixed_share = share;
+    look_mode = LOOK_MIXED;
+    look_percent = 100;
+
+    // warm-up, then edges recorded while the load goes on
+    wait_cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      bank_answers[p].delete();
+      bank_waiting[p].delete();
+    end
+    bank_recording = 1;
+    wait_cycles(cycles);
+    bank_recording = 0;
+    stop_traffic();
+    wait_quiet();
+
+    // answers over the whole interval, and in windows of 17 and 16 edges for the report
+    length = bank_answers[0].size();
+    total = 0;
+    port_total = '{default: 0};
+    always_waiting = 1;
+    always_all_waiting = 1;
+    for (int i = 0; i < length; i++) begin
+      always_waiting = always_waiting && (bank_waiting[0][i] || bank_waiting[1][i] || bank_waiting[2][i] || bank_waiting[3][i]);
+      for (int p = 0; p < 4; p++) begin
+        total += bank_answers[p][i];
+        port_total[p] += bank_answers[p][i];
+        always_all_waiting = always_all_waiting && bank_waiting[p][i];
+      end
+    end
+    worst = 17;
+    worst_edge = -1;
+    windows = 0;
+    for (int i = 0; i + 17 <= length; i++) begin
+      waiting = 1;
+      answered = 0;
+      for (int k = i; k < i + 17; k++) begin
+        waiting = waiting && (bank_waiting[0][k] || bank_waiting[1][k] || bank_waiting[2][k] || bank_waiting[3][k]);
+        for (int p = 0; p < 4; p++) begin
+          answered += bank_answers[p][k];
+        end
+      end
+      if (waiting) begin
+        windows++;
+        if (answered < worst) begin
+          worst = answered;
+          worst_edge = bank_first_edge + i;
+        end
+      end
+    end
+    port_worst = 16;
+    worst_port = 0;
+    port_worst_edge = -1;
+    port_windows = 0;
+    for (int i = 0; i + 16 <= length; i++) begin
+      all_waiting = 1;
+      port_answered = '{default: 0};
+      for (int k = i; k < i + 16; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          all_waiting = all_waiting && bank_waiting[p][k];
+          port_answered[p] += bank_answers[p][k];
+        end
+      end
+      if (all_waiting) begin
+        port_windows++;
+        for (int p = 0; p < 4; p++) begin
+          if (port_answered[p] < port_worst) begin
+            port_worst = port_answered[p];
+            worst_port = p;
+            port_worst_edge = bank_first_edge + i;
+          end
+        end
+      end
+    end
+
+    $display("- %s: bank %0d, shares %0d %0d %0d %0d percent, edges %0d to %0d", name, mixed_bank, share[0], share[1],
+             share[2], share[3], bank_first_edge, bank_first_edge + length - 1);
+    $display("- %s: %0d answers, %0d %0d %0d %0d by port; windows of 17 and 16 reported, not judged", name, total,
+             port_total[0], port_total[1], port_total[2], port_total[3]);
+    $display("FIGURE %s_responses_per_cycle %.3f", name, real'(total) / real'(length));
+    if (windows > 0) begin
+      $display("FIGURE %s_responses_per_17_cycles %0d", name, worst);
+    end
+    if (port_windows > 0) begin
+      $display("FIGURE %s_port_responses_per_16_cycles %0d", name, port_worst);
+    end
+
+    // The specification's figures over an interval in which lookups wait in every cycle: 16 in every 17 cycles,
+    // and 3 in every 16 for each port while all four wait, less the results still waiting for their ports at the
+    // end, at most one for each of a port's 16 slots
+    floor_total = (16 * longint'(length)) / 17 - 4 * 16;
+    floor_port = (3 * longint'(length)) / 16 - 16;
+    if (!always_waiting) begin
+      scoreboard.error($sformatf("%s: the load left bank %0d without a waiting lookup in some cycle", name, mixed_bank));
+    end else if (total < floor_total) begin
+      scoreboard.error($sformatf("%s: bank %0d had %0d lookups answered in %0d cycles in which lookups waited for it, fewer than %0d",
+                                 name, mixed_bank, total, length, floor_total));
+    end
+    if (need_port_windows && !always_all_waiting) begin
+      scoreboard.error($sformatf("%s: the load left a port without a lookup waiting for bank %0d in some cycle", name,
+                                 mixed_bank));
+    end else if (always_all_waiting) begin
+      for (int p = 0; p < 4; p++) begin
+        if (port_total[p] < floor_port) begin
+          scoreboard.error($sformatf("%s: port %0d had %0d lookups of bank %0d answered in %0d cycles in which all four ports waited, fewer than %0d",
+                                     name, p, port_total[p], mixed_bank, length, floor_port));
+        end
+      end
+    end
+  endtask
+
   // One port streams into one bank
   task automatic run_stream();
     bit [15:0] ctx;
@@ -3041,6 +3745,10 @@ module atc_tb;
     end
     stop_traffic();
     wait_quiet();
+
+    // one bank under a mixed load: port 0 on it alone and the others one lookup in ten, then all four half on it
+    mixed_bank_load("one_port_mix_bank", '{100, 10, 10, 10}, 1200, 1'b0);
+    mixed_bank_load("half_mix_bank", '{50, 50, 50, 50}, 1200, 1'b1);
 
     // All four ports into one bank, so that lookups wait for it in every cycle, while it applies fills and an
     // invalidation. Each window of 17 cycles must carry at least 16 of its responses, and the ports take turns,
