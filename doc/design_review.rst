@@ -355,7 +355,9 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        context A would keep its hit on an entry refilled for context B.
      - moderate
      - A page is the context with VA[56:30], and slots compare both.
-     - ``test=fills`` (1 GB re-read cases) and the random runs
+     - ``test=fills`` (1 GB re-read cases) and the random runs; a return of
+       the entry to the lookup's page is judged up to the refill, which no
+       lookup waits long enough to reach (run r35)
    * - R4-4
      - The plan's 8:1 select has no input for a parked result.
      - minor

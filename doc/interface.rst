@@ -357,8 +357,10 @@ A lookup that its bank has read is answered when its port's response register
 takes the result, one result a cycle on each port. While the ports whose
 lookups wait for a bank take results from no other bank, the answers keep the
 figures above. A port that also takes results from other banks answers them
-in turn, so answers can lag the reads by a few cycles, and no figure for a
-window of answers is given then.
+in turn, so answers can lag the reads, and over an interval in which lookups
+wait for the bank in every cycle the block answers 16 of them in every 17
+cycles (and, while all four ports wait, 3 of each port's in every 16) less the
+results that still wait for their ports at its end, at most 16 for each port.
 
 The block sustains four lookups a cycle when the four lookups of each cycle go
 to four distinct banks, including while one fill a cycle arrives for banks that
