@@ -529,7 +529,7 @@ module atc_tb;
   // ---------------------------------------------------------------------------
   // Marked lookups: the edges of their transfer and response, and their answers
 
-  localparam int MARK_LIMIT = 1024;
+  localparam int MARK_LIMIT = 16384;
 
   int marks_used = 0;
   longint mark_sent [MARK_LIMIT];
@@ -557,7 +557,8 @@ module atc_tb;
   // 1 GB re-read cases: every port alternates between a lookup into reread_bank, which keeps the bank busy, and a
   // probe of page X in another bank, or with reread_probe_percent set, probes with that chance. The bank lookups of
   // the ports in reread_targets are lookups of X as well, marked as the case's lookups, and those of the other ports
-  // are of other contexts. With reread_other set, every fourth probe is of page Y instead of X.
+  // are of other contexts. With reread_other set, every fourth probe is of page Y instead of X, or with
+  // reread_other_percent set, each probe with that chance. With reread_probe_bank set, every probe goes to that bank.
   int reread_bank = 0;
   bit [3:0] reread_targets = 4'b0111;
   bit reread_probe [4] = '{default: 0};
@@ -567,17 +568,24 @@ module atc_tb;
   bit [56:0] reread_va = '0;
   bit reread_other = 0;
   bit [56:0] reread_other_va = '0;
+  int reread_other_percent = 0;
+  int reread_probe_bank = -1;
 
   function automatic lookup_item_t reread_lookup(int port);
     bit [15:0] ctx;
     bit [56:0] page;
+    int probe_bank;
     lookup_item_t item;
     reread_probe[port] = reread_probe_percent > 0 ? chance(reread_probe_percent) : !reread_probe[port];
     if (reread_probe[port]) begin
       reread_turn++;
-      page = reread_other && reread_turn % 4 == 0 ? reread_other_va : reread_va;
-      return marked(plain_lookup(reread_ctx, aim_bank({page[56:30], 30'(rand32())}, reread_ctx,
-                                                      (reread_bank + 1 + reread_turn % 7) % 8)));
+      if (reread_other_percent > 0) begin
+        page = chance(reread_other_percent) ? reread_other_va : reread_va;
+      end else begin
+        page = reread_other && reread_turn % 4 == 0 ? reread_other_va : reread_va;
+      end
+      probe_bank = reread_probe_bank >= 0 ? reread_probe_bank : (reread_bank + 1 + reread_turn % 7) % 8;
+      return marked(plain_lookup(reread_ctx, aim_bank({page[56:30], 30'(rand32())}, reread_ctx, probe_bank)));
     end
     if (reread_targets[port]) begin
       item = plain_lookup(reread_ctx, {reread_va[56:16], 16'(rand32())});
@@ -2133,6 +2141,7 @@ module atc_tb;
     giga_every_port();
     giga_reread_case(1'b1);
     giga_return_case();
+    giga_new_page_case();
   endtask
 
   // Replacement bits of every set of every bank. In each set, A and B take the empty ways and A extends, which
@@ -3116,6 +3125,245 @@ module atc_tb;
     if (refill_total == 0) begin
       $display("- 1 GB entry back to X: NOT REACHED, in %0d trials no lookup of X found the entry and formed its response after the refill, the longest waited %0d cycles",
                TRIALS, longest);
+    end
+  endtask
+
+  // The 1 GB entries pass from page to page while every port keeps two banks busy with lookups of the page in one
+  // entry, so that many of these lookups have found the entry and still wait when a new page takes it. The pages are
+  // in no bank, so such a lookup whose response is formed after the new page took the entry must be answered as a
+  // miss, never with the new page's translation. The first changes remove the page with a one-page range and fill a
+  // new page, which takes the entry again as the only free one. The later changes fill a new page over the entry that
+  // the replacement pointer names. Shortly before each change the probes turn to the new page, so that the ports
+  // also hold lookups of it while its fill walks the entries. A change reaches only the few places of a port that
+  // hold waiting lookups of the old page, so the case makes many changes at varying intervals.
+  //
+  // Each page holds its entry once. So a lookup found its entry when the page was there before its transfer (filled
+  // before the traffic started, or hit by a lookup taken no later) and still there after it (a hit of the page was
+  // formed no earlier, or the change was taken no earlier). It formed its response after the new page took the entry
+  // when a hit of that page was answered at its edge or before, or went to a lookup taken no later than the edge at
+  // which its own response was formed.
+  task automatic giga_new_page_case();
+    localparam int CLEARED = 16;
+    localparam int REPLACED = 96;
+    localparam int CHANGES = CLEARED + REPLACED;
+    localparam int PAGES = 16 + CHANGES;
+    localparam int PERIOD = 64;
+    localparam int TURN_DELAY = 18;
+    localparam int PROBE_LEAD = 6;
+    localparam int PROBE_EARLY = 12;
+    localparam int SHOW_DELAY = 8;
+    localparam int REPLACE_GAP = 12;
+    localparam longint FORM_OFFSET = 2;
+    bit [15:0] ctx;
+    bit [26:0] base;
+    int bank;
+    int probe_bank;
+    int inv_bank;
+    bit [56:0] page [PAGES];
+    bit [35:0] phys [PAGES];
+    bit [3:0] perm [PAGES];
+    int entry_page [16];
+    int old_page [CHANGES];
+    longint change_edge [CHANGES];
+    int entry;
+    bit [56:0] range_va;
+    longint present_from [PAGES];
+    longint first_answered [PAGES];
+    longint last_formed [PAGES];
+    int page_of [MARK_LIMIT];
+    int met [CHANGES];
+    int met_cleared;
+    int met_replaced;
+    int reached_cleared;
+    int reached_replaced;
+    int lookups;
+    int q;
+    int n;
+    bit found;
+    bit taken;
+    result_t seen;
+
+    // pages 0 to 15 in entries 0 to 15, every page aimed at the busy bank
+    ctx = test_ctx();
+    base = 27'(rand32());
+    bank = random_below(8);
+    probe_bank = (bank + 1 + random_below(7)) % 8;
+
+    // The one-page ranges are aimed at a bank that takes no lookups, so that they are applied at once
+    inv_bank = (probe_bank + 1) % 8 == bank ? (bank + 1) % 8 : (probe_bank + 1) % 8;
+    for (int k = 0; k < PAGES; k++) begin
+      page[k] = aim_bank({base + 27'(k), 30'(rand32())}, ctx, bank);
+      phys[k] = 36'(rand64());
+      perm[k] = 4'(rand32());
+    end
+    invalidate(scope_inv(ctx, 2'd2));
+    fence();
+    for (int k = 0; k < 16; k++) begin
+      fill(2'd2, ctx, page[k], phys[k], perm[k]);
+      entry_page[k] = k;
+    end
+    fence();
+
+    // the queues fill with lookups of entry 15, which is cleared and filled again once a period
+    reread_ctx = ctx;
+    reread_va = page[15];
+    reread_bank = bank;
+    reread_probe_bank = probe_bank;
+    reread_targets = 4'b1111;
+    marks_used = 0;
+    look_mode = LOOK_REREAD;
+    look_percent = 100;
+    wait_cycles(PERIOD);
+    for (int k = 0; k < CLEARED; k++) begin
+      n = 16 + k;
+      old_page[k] = entry_page[15];
+      if (perm[n] == perm[old_page[k]]) begin
+        perm[n] = ~perm[n];
+      end
+      range_va = aim_bank({page[old_page[k]][56:30], 30'(rand32())}, ctx, inv_bank);
+      range_va[15:0] = 16'h0000;
+      invalidate(range_inv(ctx, range_va, 1));
+      fill(2'd2, ctx, page[n], phys[n], perm[n]);
+      while (op_queue.size() > 0 || inv_offer) begin
+        @(posedge clk);
+      end
+      change_edge[k] = last_inv_edge;
+      wait_cycles(TURN_DELAY - PROBE_LEAD);
+      reread_other_va = page[n];
+      reread_other_percent = 100;
+      wait_cycles(PROBE_LEAD);
+      reread_va = page[n];
+      entry_page[15] = n;
+      wait_cycles(TURN_DELAY);
+      reread_other_percent = 0;
+      wait_cycles(PERIOD - 2 * TURN_DELAY + random_below(16));
+    end
+
+    // then a new page replaces the page in the entry that the pointer names, which the ports look up beforehand
+    entry = scoreboard.giga_pointer();
+    reread_va = page[entry_page[entry]];
+    wait_cycles(PERIOD);
+    for (int k = CLEARED; k < CHANGES; k++) begin
+      n = 16 + k;
+      old_page[k] = entry_page[entry];
+      if (perm[n] == perm[old_page[k]]) begin
+        perm[n] = ~perm[n];
+      end
+      reread_other_va = page[n];
+      reread_other_percent = 100;
+      wait_cycles(PROBE_EARLY);
+      fill(2'd2, ctx, page[n], phys[n], perm[n]);
+      while (op_queue.size() > 0 || fill_offer) begin
+        @(posedge clk);
+      end
+      change_edge[k] = last_fill_edge;
+      wait_cycles(TURN_DELAY);
+      entry_page[entry] = n;
+      entry = (entry + 1) % 16;
+      reread_va = page[entry_page[entry]];
+      wait_cycles(SHOW_DELAY);
+      reread_other_percent = 0;
+      wait_cycles(REPLACE_GAP + random_below(8));
+    end
+    wait_cycles(PERIOD);
+    stop_traffic();
+    wait_quiet();
+
+    // answers: the page's own translation or a miss
+    for (int k = 0; k < PAGES; k++) begin
+      present_from[k] = k < 16 ? 0 : -1;
+      first_answered[k] = -1;
+      last_formed[k] = -1;
+    end
+    for (int m = 1; m <= marks_used; m++) begin
+      page_of[m] = -1;
+      for (int k = 0; k < PAGES; k++) begin
+        if (mark_va[m][56:30] == page[k][56:30]) begin
+          page_of[m] = k;
+        end
+      end
+      if (mark_answered[m] < 0 || page_of[m] < 0 || !mark_result[m].hit) begin
+        continue;
+      end
+      q = page_of[m];
+      seen = mark_result[m];
+      if (seen.pa != giga_pa(phys[q], mark_va[m]) || seen.perm != perm[q]) begin
+        scoreboard.error($sformatf("1 GB entries passing between pages: a lookup of page %0d taken at edge %0d was answered at edge %0d with pa %013h perm %h",
+                                   q, mark_sent[m], mark_answered[m], seen.pa, seen.perm));
+        continue;
+      end
+      if (present_from[q] < 0 || mark_sent[m] < present_from[q]) begin
+        present_from[q] = mark_sent[m];
+      end
+      if (first_answered[q] < 0 || mark_answered[m] < first_answered[q]) begin
+        first_answered[q] = mark_answered[m];
+      end
+      if (mark_answered[m] - FORM_OFFSET > last_formed[q]) begin
+        last_formed[q] = mark_answered[m] - FORM_OFFSET;
+      end
+    end
+
+    // lookups that found their page's entry and formed their responses after the new page took it
+    for (int k = 0; k < CHANGES; k++) begin
+      met[k] = 0;
+    end
+    lookups = 0;
+    for (int m = 1; m <= marks_used; m++) begin
+      if (mark_answered[m] < 0 || page_of[m] < 0) begin
+        continue;
+      end
+      lookups++;
+      for (int k = 0; k < CHANGES; k++) begin
+        if (old_page[k] != page_of[m]) begin
+          continue;
+        end
+        q = old_page[k];
+        n = 16 + k;
+        found = present_from[q] >= 0 && present_from[q] <= mark_sent[m] &&
+                (last_formed[q] >= mark_sent[m] || mark_sent[m] <= change_edge[k]);
+        taken = first_answered[n] >= 0 && (first_answered[n] <= mark_answered[m] ||
+                                           present_from[n] <= mark_answered[m] - FORM_OFFSET);
+        if (!found || !taken) begin
+          continue;
+        end
+        met[k]++;
+        if (mark_result[m].hit) begin
+          scoreboard.error($sformatf("1 GB entries passing between pages: the lookup of page %0d taken at edge %0d found its entry and was answered at edge %0d, after page %0d took the entry, with a hit",
+                                     q, mark_sent[m], mark_answered[m], n));
+        end
+        if (first_answered[n] < mark_answered[m] && mark_allowed[m] != 1) begin
+          scoreboard.error($sformatf("1 GB entries passing between pages: the scoreboard allowed %0d answers to the lookup of page %0d taken at edge %0d",
+                                     mark_allowed[m], q, mark_sent[m]));
+        end
+      end
+    end
+    met_cleared = 0;
+    met_replaced = 0;
+    reached_cleared = 0;
+    reached_replaced = 0;
+    for (int k = 0; k < CHANGES; k++) begin
+      if (k < CLEARED) begin
+        met_cleared += met[k];
+        reached_cleared += int'(met[k] > 0);
+      end else begin
+        met_replaced += met[k];
+        reached_replaced += int'(met[k] > 0);
+      end
+    end
+    reread_probe_bank = -1;
+    reread_other_percent = 0;
+    reread_targets = 4'b0111;
+    invalidate(scope_inv(ctx, 2'd1));
+    fence();
+    $display("- 1 GB entries passing between pages: banks %0d and %0d, %0d lookups, of which %0d found their entry and formed their responses after a new page took it in %0d of %0d changes by invalidation, and %0d in %0d of %0d changes by replacement",
+             bank, probe_bank, lookups, met_cleared, reached_cleared, CLEARED, met_replaced, reached_replaced, REPLACED);
+    if (met_cleared == 0) begin
+      scoreboard.error($sformatf("1 GB entries passing between pages: in %0d changes by invalidation no lookup found its entry and formed its response after the new page took it",
+                                 CLEARED));
+    end
+    if (met_replaced == 0) begin
+      scoreboard.error($sformatf("1 GB entries passing between pages: in %0d changes by replacement no lookup found its entry and formed its response after the new page took it",
+                                 REPLACED));
     end
   endtask
 
