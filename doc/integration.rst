@@ -283,8 +283,17 @@ Test
 ----
 
 ``test_mode`` holds the clamps open, lets the bank clock gates pass the clock
-and holds ``pwr_off_req`` low, so the rail stays on during test. The chains
-shift in the ``scan_shift`` mode as :doc:`interface` (Test) gives. The scan
+and holds ``pwr_off_req`` low, so the rail stays on during test. It is held by
+case analysis in every mode, so it must change only while the tester sets up,
+before the first shift. The chains shift in the ``scan_shift`` mode as
+:doc:`interface` (Test) gives. ``scan_en`` is timed there, at the 100 MHz shift
+period, to every scan flop's SE pin and every clock gate's test enable of both
+levels on ``clk``, from a budget of 40% of the period. The 60 scan flops of the
+``pclk`` chain keep their scan enable held in that mode, as ``test_mode`` is,
+so the tester must set ``scan_en`` for that chain before its first shift. In
+flat timing of run r36 ``scan_en`` meets setup by 3.60 ns at SS, so it must
+settle at the pin 2.40 ns before the shift or capture edge that it steers, and
+hold is met from a change at the edge itself. The scan
 flops (``SDFHx1``) have only an inverted output, so the data inverts at each
 link of a chain, and the pattern generator must use the chain order written by
 the flow. The top's chains pass lock-up latches (``scan_lockup_N``) where they
@@ -296,10 +305,14 @@ Open items
 
 Release 1.5 is the signed-off release (SIGNOFF PASS on the partition and on
 the top in run r33, at commit 3291667), and every one of the project's own
-checks passes on it. ``signoff/pending`` lists one target that it misses, the
-partition's hold-repair cells, which bears on area and power and not on
-integration. The views that ``make handoff`` builds at the current sources are
-release 1.5's. Its margins that chip integration should know:
+checks passes on it. Release 1.6's candidate (commit e3b4640, run r36) is not
+signed off: the top's ``VDD_AON`` drop is 2.55% against its 2.0% share
+(3.19% through both levels at 1.25 times peak), its last global route leaves
+one track over, and its SDC did not bound ``scan_en`` into the ``pclk`` chain.
+The views that ``make handoff`` builds at the current sources are the
+candidate's, so an integration that needs signed-off views should take release
+1.5's commit. The figures in this page are release 1.5's except where they name
+run r36. Release 1.5's margins that chip integration should know:
 
 * Flat setup over both levels keeps 18.3 ps in ``func`` at SS, from a result
   buffer's read pointer to another's count, with ``u_bank0``'s result outputs

@@ -610,6 +610,47 @@ The records below the table give the cause and the fix.
      - 0
      - 50,950
      - 8,594
+   * - r35
+     - bank
+     - trial b03: ``scan_en`` free in scan shift, minimum -85 ps
+     - +5.5 (sign-off slack check)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 19,744
+     - 3,224
+   * - r35
+     - top
+     - trial t12 on b03: park queues, 1 GB compare one slot a cycle
+     - +17.7 (final stage)
+     - 0
+     - +9.9
+     - 1
+     - 0
+     - 59,928
+     - 9,749
+   * - r36
+     - bank
+     - sign-off of the release 1.6 candidate: SIGNOFF PASS
+     - +5.5 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 19,744
+     - 3,224
+   * - r36
+     - top
+     - sign-off of the release 1.6 candidate: ``ir`` and ``constrained`` fail,
+       own checks ``route-overflow`` and ``ir-rails`` fail
+     - +14.6 (sign-off)
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 59,928
+     - 9,749
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -625,6 +666,7 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r28_hold_padding`, :doc:`r29_hold_recovery`,
 :doc:`r30_release_1_5_candidate`, :doc:`r31_release_1_5_candidate`,
 :doc:`r32_boundary_and_route`, :doc:`r33_release_1_5`,
-:doc:`r34_partition_hold_padding`.
+:doc:`r34_partition_hold_padding`, :doc:`r35_result_path_and_scan_enable`,
+:doc:`r36_release_1_6`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.
