@@ -135,10 +135,11 @@ Run r37: the SDC of ec0d34e on this layout
 
 ``signoff run signoff/lyndhurst_atc.toml --only
 constrained,slack,sdc,exceptions`` on this run's layout with the SDC of commit
-ec0d34e passed ``slack`` (63 of 63 items). Its ``constrained`` check had not
-ended when this record was written. CI at ec0d34e ran sign-off's early
-configuration on the synthesized top, and its ``constrained`` check passed 26
-of 26 items there.
+ec0d34e passed ``slack`` (63 of 63 items), ``exceptions`` (3 of 3),
+``constrained`` (26 of 26) and ``sdc`` (33 of 33), with setup +14.6 ps and hold
++8.6 ps as in r36 (``r37_signoff_lyndhurst_atc.txt``). CI at ec0d34e also
+passed ``constrained`` on the synthesized top in sign-off's early
+configuration.
 
 What was not run
 ----------------
