@@ -11,7 +11,7 @@ CLOCK_SKEW_PS ?= 100
 SLVT_LIMIT_PCT ?= 25
 START_UTILIZATION_PCT ?= 52
 
-.PHONY: signoff own-checks own-checks-refuse route-overflow route-overflow-refuse ir-rails ir-rails-refuse flat-timing clock-tree slvt-share start-utilization \
+.PHONY: signoff own-checks own-checks-refuse route-overflow route-overflow-refuse feed-points feed-points-refuse ir-rails ir-rails-refuse flat-timing clock-tree slvt-share start-utilization \
   flat-timing-refuse clock-tree-refuse slvt-share-refuse start-utilization-refuse handoff port-budgets port-budgets-refuse
 
 # Flat timing
@@ -69,6 +69,18 @@ route-overflow-refuse:
 	@mkdir -p $(OWN_CHECKS)
 	@$(call expect_failure,python3 flow/signoff/route_overflow.py tests/cases/overflow_bad/route.congestion.rpt,route_overflow,overflow of)
 
+# Sign-off's IR check feeds each rail at the committed points, which must lie on the placed top's straps
+feed-points:
+	@mkdir -p $(OWN_CHECKS)
+	python3 flow/scripts/top_bumps.py --def $(TOP)/place.def --floorplan $(TOP)/floorplan_numbers.tcl \
+	  --check signoff/lyndhurst_atc.sources.toml > $(OWN_CHECKS)/feed_points.rpt; status=$$?; \
+	  cat $(OWN_CHECKS)/feed_points.rpt; exit $$status
+
+feed-points-refuse:
+	@mkdir -p $(OWN_CHECKS)
+	@$(call expect_failure,python3 flow/scripts/top_bumps.py --def tests/cases/feed_points_bad/place.def \
+	  --floorplan tests/cases/feed_points_bad/floorplan_numbers.tcl --check tests/cases/feed_points_bad/sources.toml,feed_points,differs from)
+
 # Each rail's drop through both levels, at 1.25 times the peak workload's power
 IR_LIMIT_PCT ?= 3
 ir-rails:
@@ -94,7 +106,7 @@ port-budgets-refuse:
 	@mkdir -p $(OWN_CHECKS)
 	@$(call expect_failure,$(port_budgets) --copies 1 tests/cases/port_budgets_bad/port_arrivals.txt,port_budgets,ahead of group)
 
-OWN_CHECK_TARGETS := clock-tree slvt-share start-utilization upf-check route-overflow ir-rails port-budgets
+OWN_CHECK_TARGETS := clock-tree slvt-share start-utilization upf-check route-overflow feed-points ir-rails port-budgets
 own-checks: flat-timing $(OWN_CHECK_TARGETS)
 
 # Each own check must refuse a bad input, for the reason given: a small case of its own, or for
@@ -129,7 +141,7 @@ flat-timing-refuse:
 
 CI_TARGETS += own-checks-refuse
 own-checks-refuse: clock-tree-refuse slvt-share-refuse start-utilization-refuse upf-check-refuse route-overflow-refuse \
-  ir-rails-refuse port-budgets-refuse
+  feed-points-refuse ir-rails-refuse port-budgets-refuse
 
 # Simulation checks of the final netlists, each from its own make file under tests/
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tests/scan/*.mk tests/xprop/*.mk tests/power_sim/*.mk))
