@@ -37,16 +37,15 @@ set m7_pitch 10.8
 set m7_offset [expr {fmod([lindex $columns 0] + 1.0 - [lindex $core_area 0], $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset -nets {VDD_AON VSS}
 
-# M9 of the top repeats with the partitions, at the pitch nearest the mesh pitch that divides their
-# spacing, and puts a VDD_AON strap in the middle of every channel. Those straps run the full height
-# and carry the strips' supply from the spine; off the channels' middle they would be cut at the
-# partitions' edges.
-set period [expr {[lindex $columns 1] - [lindex $columns 0]}]
-set top_pitch [expr {$period / floor($period / $mesh_pitch)}]
-set channel_middle [expr {([lindex $columns 0] + $bank_width + [lindex $columns 1]) / 2}]
-set top_offset [expr {fmod($channel_middle - [lindex $core_area 0], $top_pitch)}]
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 1.0 -pitch $top_pitch -offset $top_offset \
-  -nets {VDD_AON VSS}
+# M9 runs north to south over the whole die in threes: VDD_SW, VSS and VDD_AON, 2 um each with 1 um
+# between them, every 9 um. Over the partitions VDD_SW and VSS keep a 2 um strap each per 9 um, as a
+# pair would, and a VDD_AON strap crosses each partition row between them. The strips' cells draw
+# their supply through those straps from the spine's bands: at 0.4 ohm a square a 2 um strap across
+# a 100 um row is 20 ohm, so the strips need a strap every few micrometres, not one per channel.
+# pdngen trims each strap to its last via, so a VDD_SW strap stops at the last band of its rows and a
+# VDD_AON strap at the strips' band.
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 1.0 \
+  -nets {VDD_SW VSS VDD_AON}
 
 set core_bottom [lindex $core_area 1]
 set south_top [lindex $spine 1]
@@ -106,13 +105,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 # The same for V8, whose default arrays break the wire rules in the GDS
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: M7 onto their M6 supply pins, and M9 under the bumps
+# Partitions: M7 onto their M6 supply pins, joined to the top's M8 bands
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {^atc_bank$} -halo {0 0 0 0}
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -nets {VDD_SW VSS}
-add_pdn_stripe -grid banks -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 1.0 -nets {VDD_SW VSS}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8}
-add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
@@ -122,7 +119,8 @@ pdngen
 # VDD_AON bumps, so only every fourth M5 strap and every second M6 pair stay there, 10.8 um apart.
 # That took the spine's worst VDD_AON drop from 3.5 to 7.0 mV, still well under the strips' 12.7 mV.
 # pdngen cannot end a north-south strap at a band, so the straps that lie wholly in the spine are
-# taken out after it, with their stacks and vias. The channels' straps run on to the strips and stay.
+# taken out after it, with their stacks and vias. The channels' straps run on to the strips and stay;
+# flow/top/spine_stacks.tcl thins their stacks in the spine before routing.
 set spine_pitch 10.8
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
