@@ -74,7 +74,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 top-route: $(TOP)/route.odb
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/top/route.tcl flow/top/route_wires.tcl flow/top/route_layers.tcl flow/top/report.tcl $(TOP_SHARED)
+	@$(STAMP) $@ $< flow/top/route.tcl flow/top/route_wires.tcl flow/top/route_layers.tcl flow/top/spine_stacks.tcl flow/top/report.tcl $(TOP_SHARED)
 
 # Two sessions: the first global route and the repairs on it, then the full route of the result
 $(TOP)/route.odb: $(TOP)/route.stamp

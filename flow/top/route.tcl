@@ -14,6 +14,7 @@ set_dont_use $kit_dont_use
 # Every port keeps its own buffer, which sign-off asks for, through every repair
 keep_port_buffers
 source flow/top/route_layers.tcl
+source flow/top/spine_stacks.tcl
 
 # Global route
 # Its overflow goes to a report of its own; the route of the second session writes the stage's.
