@@ -292,9 +292,10 @@ foreach entry $early {
 }
 set hold_removed {}
 set hold_nets {}
+set hold_saved [dict create]
 foreach entry [lsort -real -index 0 $short_paths] {
   lassign $entry slack path_pins endpoint
-  if {[dict exists $delayed_registers [get_full_name [get_cells -of_objects [lindex $path_pins end]]]]} continue
+  if {[dict exists $delayed_registers [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]} continue
   set needed [expr {$setup_aim - $slack}]
   set taken_fast 0.0
   set saved 0.0
@@ -318,6 +319,7 @@ foreach entry [lsort -real -index 0 $short_paths] {
     lappend hold_nets [[[$db_cell findITerm A] getNet] getName] [[[$db_cell findITerm Y] getNet] getName]
   }
   # Every hold buffer left on this path has that much less hold slack for later paths
+  dict set hold_saved $endpoint $saved
   if {$saved > 0} {
     foreach pin $path_pins {
       set name [get_full_name [get_cells -of_objects $pin]]
@@ -328,6 +330,51 @@ foreach entry [lsort -real -index 0 $short_paths] {
     puts [format "eco: a path to %s short of %.1f ps by %.1f ps: %.1f ps of hold buffers out" $endpoint $setup_aim $needed $saved]
   }
 }
+
+# Registers still short of setup get a later clock
+# The setup repair on extracted wires aims 10 ps over, and stops where no step pays: in run r38 the
+# paths from u_bank4's results across the spine to a result buffer's write pointer stayed 4.9 ps
+# short after it, one long wire through seven buffers and some twenty cells of logic, with the
+# same placement as a layout whose route left them 4.7 ps over. A register whose setup is still
+# short of that aim at SS, in func or banks_off, with no hold buffer on its path to take out, gets
+# a buffer ahead of its clock pin, or two if it is short by more than 18 ps, as the early port
+# registers do. Each is taken only while the register's own paths keep 5 ps of setup over 30 ps a
+# buffer in both modes, the paths that it captures keep 5 ps of hold over 16 ps a buffer at FF, and
+# its clock stays no later than the latest register of the top, or for a port register than the
+# port budgets' bound, so that the skew and the port registers' spread do not grow.
+set late_aim 10.0
+set late {}
+foreach entry [lsort -real -index 0 $short_paths] {
+  lassign $entry slack path_pins endpoint
+  if {$slack >= $late_aim || ([dict exists $hold_saved $endpoint] && [dict get $hold_saved $endpoint] > 0)} continue
+  set end_pin [get_pins $endpoint]
+  if {[get_property $end_pin lib_pin_name] ne "D"} continue
+  set cell [get_cells -of_objects $end_pin]
+  set name [get_full_name $cell]
+  if {[dict exists $delayed_registers $name]} continue
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set short [expr {$late_aim - $slack}]
+  set buffers [expr {$short > 18.0 ? 2 : 1}]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set bound [expr {[dict exists $port_pins [get_full_name $clock_pin]] ? $mean + $aim : $register_latest}]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+  set launch 1e9
+  foreach mode {func banks_off} {
+    read_mode $mode
+    set launch [tcl::mathfunc::min $launch {*}[lmap pin $outputs {get_property $pin slack_max}]]
+  }
+  read_mode func
+  set capture [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_min}]]
+  if {$launch < 5.0 + 30.0 * $buffers || $capture < 5.0 + 16.0 * $buffers || $arrival + 30.0 * $buffers > $bound} {
+    puts [format "eco: %s short of %.1f ps by %.1f ps, but its own paths have %.1f ps of setup, its inputs %.1f ps\
+      of hold, and its clock %.1f ps of room" $name $late_aim $short $launch $capture [expr {$bound - $arrival}]]
+    continue
+  }
+  dict set delayed_registers $name 1
+  lappend late [list $clock_pin $short late_clock]
+}
+puts "eco: [llength $late] registers short of setup get a later clock"
 
 # Edits
 # One BUFx2 in RVT delays a lone clock pin by about 20 ps at the slow corner; a register short by
@@ -354,8 +401,8 @@ foreach entry $gate_buffers {
   }
 }
 puts "eco: [llength $gate_buffers] clock gates delayed"
-foreach entry $early {
-  lassign $entry pin short
+foreach entry [concat [lmap entry $early {list {*}$entry port_clock}] $late] {
+  lassign $entry pin short prefix
   set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$register getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
@@ -363,13 +410,14 @@ foreach entry $early {
   set count [expr {$short > 18.0 ? 2 : 1}]
   for {set index 0} {$index < $count} {incr index} {
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_clock -net_name port_clock]
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name $prefix]
     lappend new_cells [$block findInst [get_full_name $buffer]]
     lappend changed_nets [[[$register findITerm CLK] getNet] getName]
   }
   puts [format "eco: %s short by %.1f ps, %d buffer(s)" [get_full_name $pin] $short $count]
 }
-puts "eco: [llength $early] port registers delayed with [llength $new_cells] buffers"
+puts "eco: [llength $early] port registers and [llength $late] registers short of setup delayed, with\
+  [llength $new_cells] buffers in all"
 
 # Only the new cells move into legal places
 set locked {}
