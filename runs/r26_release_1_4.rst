@@ -218,7 +218,7 @@ Weaknesses
   change can move the tightest input checks by about 2 ps either way.
 * The four-state reset check's RTL run read release 1.3's RTL, not the
   patched copy; its netlist run read the ECO's netlist. After this run the
-  ECO's checks give the RTL run the patched copy's file list, and run by hand
+  ECO's checks give the RTL run the patched copy's file list, and run separately
   that way it passes (1,500 core, 142 APB and 453 bank cycles); no whole
   ``make signoff`` has run it yet.
 

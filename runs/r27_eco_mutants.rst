@@ -54,7 +54,7 @@ it.
 
 Seed 8 drew mutant 7, the size compare of ``fill_reserved`` inverted, and
 ``test=fills`` caught it. The runs before the seed search also caught four
-faults planted by hand in a scratch copy of the patched RTL: ``fill_err``
+faults planted in a scratch copy of the patched RTL: ``fill_err``
 without its reset, ``fill_err`` set with no fill, the same on idle cycles, and
 ``inv_err`` set in every cycle that an invalidation waits. The last one passed
 until the bench held a scope-3 invalidation behind three 1 GB fills.

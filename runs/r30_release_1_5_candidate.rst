@@ -121,7 +121,7 @@ Worst hold path of each class
 -----------------------------
 
 Flat timing at FF on r30's sign-off parasitics (``make worst-hold-classes``,
-run by hand on r30's outputs after the run, with the families of
+run separately on r30's outputs after the run, with the families of
 ``flow/signoff/hold_families.tcl``):
 
 .. code-block:: text
