@@ -48,8 +48,9 @@ INSERTED = [
     (re.compile(r"clkbuf_\w+$"), "clock_tree"),
     # insert_buffer -buffer_name in flow/top/cts.tcl: the trunk, branch and tap buffers in the top's cts.def
     (re.compile(r"clock_(trunk|bank_branch|bank_tap)\d+$"), "clock_tree"),
-    # insert_buffer -buffer_name in flow/top/eco.tcl: the buffers ahead of early port registers' clock pins
-    (re.compile(r"port_clock\d+$"), "clock_tree"),
+    # insert_buffer -buffer_name in flow/top/eco.tcl: the buffers ahead of the clock pins of early port
+    # registers and of registers still short of setup
+    (re.compile(r"(port|late)_clock\d+$"), "clock_tree"),
     # insert_buffer -buffer_name in flow/top/cts.tcl and eco.tcl: input-enabled clock gates' subtrees and the buffers ahead of them
     (re.compile(r"gate_(clock|root|leaf)\d+$"), "clock_tree"),
     (PORT_BUFFER, "port_buffers"),
