@@ -12,7 +12,9 @@ that release 1.5's hold recovery must avoid. Release 1.6 changes the result
 path and the 1 GB hit, and two more reviews of the changed plan, each by a
 reviewer with only the requirements, the plan and :doc:`interface`, gave R3-1
 to R3-5 (on a first design with a buffer entry for every slot) and R4-1 to
-R4-5 (on the park queue). Each row gives the failing case,
+R4-5 (on the park queue). Release 1.6 also changes the top's grid, and a
+review of the changed Power section, by a reviewer with only the requirements
+and the plan, gave R5-1 to R5-4. Each row gives the failing case,
 its severity, the fix now in :doc:`plan` and :doc:`interface`, and the test or
 run that covers it.
 Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
@@ -369,3 +371,34 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - minor
      - Neither the synchroniser nor the code register of STATE has a reset.
      - ``test=resets``
+   * - R5-1
+     - With the spine's stacks at every second rail, a cell midway between two
+       stacks sees about 174 ohm of rail and stack against 98, so a clock
+       buffer that draws 52 uA drops 9 mV on its own, 64% of the top's 14 mV.
+     - moderate
+     - The thinning stays, and the plan gives the figure. The measured drop
+       of the whole grid must meet the top's share.
+     - Sign-off ``ir`` of run r39 (``VDD_AON`` and ``VSS`` at the workload)
+   * - R5-2
+     - The plan did not say that the die's end columns keep every stack. A
+       rail there would overhang its last stack by up to 21.6 um, and the
+       clock trunk's buffer at the north-east corner would drop 12 mV.
+     - minor
+     - The end columns keep every stack, and :doc:`plan` (Power) says why.
+       Thinned there in trial s25 the buffer dropped 14.2 mV.
+     - Run r38 (trials s25 and s26), sign-off ``ir`` of run r39
+   * - R5-3
+     - Every 16 um pad now covers a ``VDD_AON`` strap, so "each rail at points
+       over each bump's pad" could feed ``VDD_AON`` at all 50 pads and hide
+       the north strip's drop.
+     - moderate
+     - :doc:`plan` says each rail is fed only at its own bumps' pads, and
+       ``flow/scripts/top_bumps.py`` takes only straps of the bump's net.
+     - ``make feed-points`` (and its refusal case) in run r39
+   * - R5-4
+     - The plan's 5 mV for the spread from a ``VDD_SW`` pad is the formula
+       for a disc; a mesh of the plan's straps gives 7 to 8 mV inside the
+       rows and up to 10 mV at their edges.
+     - minor
+     - :doc:`plan` gives both figures and leaves the whole to sign-off.
+     - Sign-off ``ir`` of run r39 (``VDD_SW`` at the workload)

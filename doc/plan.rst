@@ -421,26 +421,31 @@ workload, which sign-off measures. The top takes 2.0% (14 mV at 0.7 V) from the
 bumps to the partition pins and the partition 0.4% (2.8 mV) from its pins to
 its cells.
 
-A partition draws about 23 mW at peak (13 mW of macros and about 10 mW of logic)
-on 11,000 um2, about 2 W/mm2, so each ``VDD_SW`` bump of the checkerboard, which
-serves about 5,000 um2, carries about 15 mA. M8 and M9 carry no signals. M8 is
-laid in bands, a pair of 2 um straps every 9 um, the widest M8 strap:
-``VDD_SW`` with ``VSS`` over the partition rows and ``VDD_AON`` with ``VSS``
-over the spine and strips, where a strip's pair narrows to 0.8 um to fit. M9
-runs north to south over the whole die in threes, ``VDD_SW``, ``VSS`` and
-``VDD_AON``, 2 um each with 1 um between them, every 9 um; 1 um is the kit's
-spacing for wide M9. Over the partitions ``VDD_SW`` and ``VSS`` thus keep 22%
-of each layer each, about 1.8 ohm a square each way at 0.4 ohm a square, and
-the spread from a 16 um pad over the 40 um radius that a bump serves drops
-about 5 mV. The ``VDD_AON`` straps cross the partition rows and carry the
-strips' supply from the spine's bands to the strips' band. The strips hold the
-port registers and their buffers, about 2 mW; a 2 um strap across a 100 um row
-is 20 ohm, so the strips need a strap every few micrometres. With one
+A partition draws about 23 mW at peak (13 mW of macros and about 10 mW of
+logic) on 11,000 um2, about 2 W/mm2, so each ``VDD_SW`` bump of the
+checkerboard, which serves about 5,000 um2, carries about 15 mA. M8 and M9
+carry no signals. M8 is laid in bands, a pair of 2 um straps every 9 um, the
+widest M8 strap: ``VDD_SW`` with ``VSS`` over the partition rows and
+``VDD_AON`` with ``VSS`` over the spine and strips, where a strip's pair
+narrows to 0.8 um to fit. M9 runs north to south over the whole die in threes,
+``VDD_SW``, ``VSS`` and ``VDD_AON``, 2 um each with 1 um between them, every 9
+um; 1 um is the kit's spacing for wide M9. Over the partitions ``VDD_SW`` and
+``VSS`` thus keep 22% of each layer each, about 1.8 ohm a square each way at
+0.4 ohm a square, and the spread from a 16 um pad over the 40 um radius that a
+bump serves drops about 5 mV by the formula for a disc. A mesh of these straps
+gives 7 to 8 mV inside the rows and up to 10 mV at their edges, which leaves 4
+to 7 mV of the top's 14 mV for M7 and the pins; sign-off measures the whole.
+The ``VDD_AON`` straps cross the partition rows and carry the strips' supply
+from the spine's bands to the strips' band. The strips hold the port registers
+and their buffers, about 1.6 mW in the north strip; a 2 um strap across a 100
+um row is 20 ohm, so the strips need a strap every few micrometres. With one
 ``VDD_AON`` strap in the middle of each channel instead, the north strip
 dropped 17.9 mV, 2.55% against the top's 2.0% (run r36). An M7 strap in each
 channel also joins the two rows of ``VDD_SW`` across the spine. The partition
 rows' M7 straps stand on the partitions' M6 supply pins and join the M8 bands.
-Sign-off feeds each rail at points over each bump's pad.
+Sign-off feeds each rail only at its own bumps' pads (5 ``VDD_AON``, 20
+``VDD_SW`` and 25 ``VSS``), at points on the M9 straps of that net under each
+pad, although every pad now covers a strap of each net.
 
 Each partition's outputs pass its own clamps in the top, AND cells on
 ``VDD_AON`` that hold the outputs low while that partition's bit of the
@@ -455,24 +460,31 @@ no clamp or top cell lies in ``PD_BANKS`` or on ``VDD_SW``.
 
 In the top, the spine keeps only every fourth M5 strap and every second M6
 pair, 10.8 um apart, while the strips keep the full pattern. Each M5 strap
-stands on a V2 to V4 stack at every rail of its net, whose pads take
-east-west tracks on M2 to M4, and the spine carries nearly all of the top's
-east-west wires. Routed again without the stacks, r13's spine left 3 tracks of
-overflow in place of 37. The spine lies under the ``VDD_AON`` bumps, and its
-worst drop rose from 3.5 to 7.0 mV, under the north strip's 12.7 mV (run r16).
-The columns of the remaining stacks, 10.8 um apart, and those of the channels'
-straps, which run on to the strips, were where the top's last global route
-ended a track short on M2, the layer that keeps a fifth of its tracks back for
-pin access (runs r18 to r20, the trials of r32, and r36 at x = 120 um in a
+stands on a V2 to V4 stack at every rail of its net, whose pads take east-west
+tracks on M2 to M4, and the spine carries nearly all of the top's east-west
+wires. Routed again without the stacks, r13's spine left 3 tracks of overflow
+in place of 37. The spine lies under the ``VDD_AON`` bumps, and its worst drop
+rose from 3.5 to 7.0 mV, under the north strip's 12.7 mV (run r16). The columns
+of the remaining stacks, 10.8 um apart, and those of the channels' straps,
+which run on to the strips, were where the top's last global route ended a
+track short on M2, the layer that keeps a fifth of its tracks back for pin
+access (runs r18 to r20, the trials of r32, and r36 at x = 120 um in a
 channel). Before the first global route of the route stage, the channels'
 straps therefore lose their stacks in the spine, and a kept column keeps a
 stack at every second rail of its net, the columns alternating, so that each
-rail reaches a stack every 21.6 um (``flow/top/spine_stacks.tcl``). Placement
-still sees every stack: with the channels' stacks taken out with the grid in
-the floorplan, placement's spreading changed, and that trial's last global
-route overflowed by 79 tracks in the north strip. Of the trials of run r38 on one placement, the
-channels' stacks alone moved the one track over to a kept column at x = 109 um,
-and with the kept columns thinned too no track was over.
+rail reaches a stack every 21.6 um (``flow/top/spine_stacks.tcl``). A cell
+midway between two stacks then sees about 174 ohm of rail and stack against 98
+before, so a clock buffer that draws 50 uA drops some 9 mV on its own. The
+die's end columns, west of the first partition and east of the last, keep every
+stack, since few east-west wires cross them and the clock's trunk comes down
+the east one from the port in the north-east corner: thinned there too, the
+trunk's buffer at the spine's north-east corner dropped 14.2 mV on ``VDD_AON``
+(run r38). Placement still sees every stack: with the channels' stacks taken
+out with the grid in the floorplan, placement's spreading changed, and that
+trial's last global route overflowed by 79 tracks in the north strip. On the
+placement of run r38, whose last global route ended a track short at a kept
+column at x = 109 um, taking out the channels' stacks alone left that track
+over, and with the kept columns thinned too no track was over.
 
 ``test_mode`` reaches some 30 pins over the whole die: the partitions' test
 inputs, the clamp controls, the bank clock gates' test enables and the reset
