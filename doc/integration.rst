@@ -158,9 +158,9 @@ each rail at points on the M9 straps under every pad
 (``signoff/lyndhurst_atc.sources.toml``), so the drops below hold only when
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
-:doc:`plan` (Power) derives it. The release's sign-off run (r33,
-``runs/r33_release_1_5.rst``) drew 220.75 mW at the peak workload, of which
-the eight partitions take 206.4 mW from ``VDD_SW`` (25.8 mW each, from the
+:doc:`plan` (Power) derives it. The release's sign-off run (r39,
+``runs/r39_release_1_6.rst``) drew 223.10 mW at the peak workload, of which
+the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
 partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
 drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
 
@@ -173,20 +173,20 @@ drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
      - through both levels
      - at 1.25 times peak (limit 3%)
    * - ``VDD_SW``
-     - 1.42%
+     - 1.57%
      - 0.26%
-     - 1.68%
-     - 2.10%
+     - 1.83%
+     - 2.29%
    * - ``VDD_AON``
-     - 1.90%
+     - 1.44%
      - 
-     - 1.90%
-     - 2.37%
+     - 1.44%
+     - 1.80%
    * - ``VSS``
-     - 1.60%
+     - 1.65%
      - 0.26%
-     - 1.86%
-     - 2.32%
+     - 1.90%
+     - 2.38%
 
 The chip's regulator switches ``VDD_SW`` and must follow the four-phase
 handshake on ``pwr_off_req`` and ``pwr_good``, with its timing on
@@ -229,10 +229,10 @@ Clocks
 ``clk`` enters on the north edge 3 um from the north-east corner, where the
 clock generator should sit. A trunk runs down the east margin to the spine and
 along it to the eight partition clock gates and the top's registers. The flat
-timing check of the release run (r33, ``make flat-timing clock-tree``) measured
+timing check of the release run (r39, ``make flat-timing clock-tree``) measured
 the late arrival from the ``clk`` pin at every register and memory of both
 levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
-29.3 ps and skew 10.2 ps at the slow corner.
+28.1 ps and skew 16.6 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -242,20 +242,20 @@ levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
      - partition registers
      - skew
    * - SS
-     - 476 to 566 ps
-     - 486 to 528 ps
-     - 90 ps
+     - 484 to 567 ps
+     - 495 to 541 ps
+     - 83 ps
    * - FF
-     - 301 to 372 ps
-     - 317 to 348 ps
-     - 72 ps
+     - 315 to 384 ps
+     - 327 to 361 ps
+     - 69 ps
 
 The chip's clock tree should take the ``clk`` pin as a sink with this
 insertion. The port budgets count from the mean clock arrival at the block's
-registers, about 500 ps after ``clk`` at SS in the top's own timing of run r33,
+registers, about 509 ps after ``clk`` at SS in the top's own timing of run r39,
 and not from the ``clk`` pin. For example, the input budget of 380 ps on
 ``req0_va`` lets the data reach the pin up to 380 ps after the clock edge
-reaches the reference register, which is about 880 ps after the edge at
+reaches the reference register, which is about 890 ps after the edge at
 ``clk`` at SS. The SDC names the reference
 register of each budget with ``-reference_pin``, and the timing models include
 the insertion.
@@ -291,8 +291,8 @@ period, to every scan flop's SE pin and every clock gate's test enable of both
 levels on ``clk``, from a budget of 40% of the period. The 60 scan flops of the
 ``pclk`` chain keep their scan enable held in that mode, as ``test_mode`` is,
 so the tester must set ``scan_en`` for that chain before its first shift. In
-flat timing of run r36 ``scan_en`` meets setup by 3.60 ns at SS, so it must
-settle at the pin 2.40 ns before the shift or capture edge that it steers, and
+flat timing of run r39 ``scan_en`` meets setup by 3.84 ns at SS, so it must
+settle at the pin 2.17 ns before the shift or capture edge that it steers, and
 hold is met from a change at the edge itself. The scan
 flops (``SDFHx1``) have only an inverted output, so the data inverts at each
 link of a chain, and the pattern generator must use the chain order written by
@@ -303,25 +303,21 @@ clock is low and adds no shift cycle.
 Open items
 ----------
 
-Release 1.5 is the signed-off release (SIGNOFF PASS on the partition and on
-the top in run r33, at commit 3291667), and every one of the project's own
-checks passes on it. Release 1.6's candidate (commit e3b4640, run r36) is not
-signed off: the top's ``VDD_AON`` drop is 2.55% against its 2.0% share
-(3.19% through both levels at 1.25 times peak), its last global route leaves
-one track over, and its SDC did not bound ``scan_en`` into the ``pclk`` chain.
-The views that ``make handoff`` builds at the current sources are the
-candidate's, so an integration that needs signed-off views should take release
-1.5's commit. The figures in this page are release 1.5's except where they name
-run r36. Release 1.5's margins that chip integration should know:
+Release 1.6 is the signed-off release (SIGNOFF PASS on the partition and on
+the top in run r39, at commit 97c1a02), and every one of the project's own
+checks passes on it. The figures in this page are release 1.6's. Its margins
+that chip integration should know:
 
-* Flat setup over both levels keeps 18.3 ps in ``func`` at SS, from a result
-  buffer's read pointer to another's count, with ``u_bank0``'s result outputs
-  into the result buffers next at 19.0 ps. A chip-level change that slows the
-  ``clk`` pin's arrival at the partitions against the top's registers would
-  use it up. The inputs that enable clock gates (``fill_valid``,
-  ``miss_ready``, ``inv_valid``, ``req*_valid``) keep 42 ps or more against
-  their budgets in the flow's timing of r33's routed top, read after the run.
-* Flat hold keeps 6.1 ps at FF, on a scan link inside each partition
-  (``runs/r33_release_1_5.rst``). A clock skew that the chip adds between the
+* Flat setup over both levels keeps 10.0 ps in ``func`` at SS, from
+  ``u_bank4``'s result outputs into the result buffers and the response
+  ports' park entries, and the top's own sign-off reads 6.4 ps on the same
+  family. A chip-level change that slows the ``clk`` pin's arrival at the
+  partitions against the top's registers would use it up.
+* Flat hold keeps 5.7 ps at FF, on a scan link inside each partition
+  (``runs/r39_release_1_6.rst``). A clock skew that the chip adds between the
   ``clk`` pin and the block's tree does not reach it, since both registers
   hang on the block's own tree.
+
+Two items stay open in ``signoff/pending``. The scan enables of the ``pclk``
+chain are held in scan shift rather than timed (see Test), and each partition
+copy keeps 2,684 hold buffers against a target of 1,000.

@@ -651,6 +651,48 @@ The records below the table give the cause and the fix.
      - 0
      - 59,928
      - 9,749
+   * - r38
+     - top
+     - trial s25: M9 in threes, spine stacks thinned before routing, end
+       columns thinned too; sign-off ``ir`` fails ``VDD_AON`` 2.029%
+     - +4.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 59,440
+     - 9,735
+   * - r38
+     - top
+     - trial s26f: the end columns keep their stacks, the ECO gives 57
+       registers a later clock
+     - +8.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 59,514
+     - 9,744
+   * - r39
+     - bank
+     - sign-off of release 1.6: SIGNOFF PASS
+     - +5.5 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 19,744
+     - 3,224
+   * - r39
+     - top
+     - sign-off of release 1.6: SIGNOFF PASS, every own check passed
+     - +6.4 (sign-off)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 59,514
+     - 9,744
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -667,6 +709,7 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r30_release_1_5_candidate`, :doc:`r31_release_1_5_candidate`,
 :doc:`r32_boundary_and_route`, :doc:`r33_release_1_5`,
 :doc:`r34_partition_hold_padding`, :doc:`r35_result_path_and_scan_enable`,
-:doc:`r36_release_1_6`.
+:doc:`r36_release_1_6`, :doc:`r38_top_grid_and_route`,
+:doc:`r39_release_1_6`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.

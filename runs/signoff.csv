@@ -37,16 +37,16 @@ lyndhurst_atc,bench_one_port_mix_bank_responses_per_17_cycles,12
 lyndhurst_atc,bench_one_port_mix_bank_responses_per_cycle,0.997
 lyndhurst_atc,bench_own_answer_latency_cycles,9
 lyndhurst_atc,bench_stream_lookups_per_cycle,1
-lyndhurst_atc,cell_area_um2,9748.61
+lyndhurst_atc,cell_area_um2,9744.21
 lyndhurst_atc,core_area_um2,120246
 lyndhurst_atc,die_area_um2,121834
-lyndhurst_atc,excepted_endpoints,40374
-lyndhurst_atc,exceptions,12
-lyndhurst_atc,hold_slack_ns,0.00857
+lyndhurst_atc,excepted_endpoints,108
+lyndhurst_atc,exceptions,11
+lyndhurst_atc,hold_slack_ns,0.007541
 lyndhurst_atc,max_delays_ns,0.941
 lyndhurst_atc,period_ns,0.941
-lyndhurst_atc,power_mw,223.075
-lyndhurst_atc,setup_slack_ns,0.014605
+lyndhurst_atc,power_mw,223.095
+lyndhurst_atc,setup_slack_ns,0.006443
 lyndhurst_atc,synth_cells,40556
-lyndhurst_atc,timed_endpoints,96094
-lyndhurst_atc,wire_length_um,1.05227e+06
+lyndhurst_atc,timed_endpoints,96034
+lyndhurst_atc,wire_length_um,1.05025e+06
