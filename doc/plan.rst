@@ -316,7 +316,7 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table:: Cells of the release build (run r24)
+.. list-table:: Cells of the release build (run r39)
    :header-rows: 1
 
    * - level
@@ -327,18 +327,18 @@ Sizes
    * - partition
      - 20,000, 3 macros
      - 14,905
-     - 16,612
-     - 20,457
+     - 16,647
+     - 19,744
    * - top
      - 34,000 (first estimate 17,000)
-     - 34,462
-     - 48,798
-     - 50,105
+     - 40,556
+     - 56,614
+     - 59,514
    * - block
      - about 177,000, 24 macros
-     - 153,702
-     - 181,694
-     - 213,761
+     - 159,796
+     - 189,790
+     - 217,466
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
@@ -346,18 +346,19 @@ entries with their four search ports about 7,300 cells and the eight result
 buffers about 5,600. The plan's count of the tables had suggested 23,000 to
 32,000, so the planned size was corrected to 34,000 cells, and the size check
 allows 1.5 times that at synthesis. The queue depth of 8 brings the partition
-nearest its estimate of 20,000 cells (runs r01 and r02). The block as placed is
-2.7% over the requirement's 177,000.
+nearest its estimate of 20,000 cells (runs r01 and r02). Release 1.6's park
+queues and per-port 1 GB compare took the top to 40,556 cells at synthesis,
+within the size check's 51,000, and the block as placed is 7.2% over the
+requirement's 177,000 (2.7% in release 1.3).
 
 Placement adds the port buffers and the repeaters on the long nets across the
 spine (about 10,000 in the top), and the clock tree and hold repair add the
 rest. Until release 1.0 most of the top's routed cells beyond placement were
 hold buffers on scan links (11,697 in run r13); with the chains stitched by
-clock gate there are 59 of them and 180 lock-up latches (run r24), and the
-top's other 2,213 hold buffers pad functional paths, the partitions' boundary
-and the strips. 3,291 of
-the partition's cells are hold buffers, mostly on its input paths and memory
-pins. ``make cell-usage-top`` and ``make cell-usage-bank``
+clock gate there are 130 of them and 195 lock-up latches (run r39), and the
+top's other 2,926 hold buffers pad functional paths, the partitions' boundary
+and the strips. 2,684 of the partition's cells are hold buffers, mostly on its
+input paths, memory pins and scan links. ``make cell-usage-top`` and ``make cell-usage-bank``
 count each stage's cells by purpose.
 
 Floorplan
