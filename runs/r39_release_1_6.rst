@@ -12,10 +12,13 @@ Verdicts (``r39_signoff_atc_bank.txt``, ``r39_signoff_lyndhurst_atc.txt``)::
   SIGNOFF PASS atc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS lyndhurst_atc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every own check passed and refused its bad case: flat timing in all three
-modes at SS and FF, clock insertion and skew, SLVT share, starting
-utilization, the UPF check, global-route overflow at both levels, the feed
-points, the IR drop of each rail through both levels and the port budgets.
+Every own check passed: flat timing in all three modes at SS and FF, clock
+insertion and skew, SLVT share, starting utilization, the UPF check,
+global-route overflow at both levels, the feed points, the IR drop of each
+rail through both levels and the port budgets. Flat timing and the worst
+paths refused their bad cases in this run, and the other checks theirs in CI
+(``.ci/run`` on a clean clone of 97c1a02 with an empty HOME: 10 passed, 0
+failed).
 Scan shift through the chains (4 in the partition, 36 in the top), the
 four-state reset check and the four-state power cycle passed, and ``make
 handoff`` built 49 files. ``runs/layout.png`` and ``runs/ir_*.png`` are drawn
