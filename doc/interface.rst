@@ -321,13 +321,19 @@ Latency
 ^^^^^^^
 
 With the banks powered and not clearing, a lookup that meets no bank conflict
-returns within 8 cycles. A bank conflict exists when another lookup or a
-maintenance operation uses the same bank, so the bound holds only while each
-bank takes at most one lookup a cycle and no fill or invalidation is being
-applied in it. The bound also needs the lookup's result to be the only one for
-its port in its cycle, since a port answers one lookup a cycle, and no result
-of an earlier lookup to wait ahead of it in its bank's result buffer. The pipeline takes 8 cycles by the count above (the response
-register loads 7 edges after the transfer).
+returns within 8 cycles (the response register loads 7 edges after the
+transfer). A port answers one lookup a cycle, and lookups whose answers have
+waited go first, so the bound also needs the port to answer no other lookup at
+the edge at which this one is due.
+
+A lookup meets no bank conflict when there is an earlier edge at which no
+lookup of its bank was unanswered and no fill or invalidation that reaches the
+bank was outstanding, and from that edge until the lookup's answer the bank
+was sent at most one lookup at each edge and no fill or invalidation that
+reaches it. A fill reaches the bank that its address hashes to, and it counts
+as outstanding for 1,024 cycles after its transfer. An invalidation inside one
+2 MB page reaches that page's bank and any other invalidation reaches every
+bank, and it is outstanding until ``inv_done`` acknowledges it.
 
 While the banks are off, the top answers the lookups of each port at one a cycle
 and takes the lookups that a port holds in turn. In the states OFF, POWER_UP,
@@ -340,32 +346,33 @@ Throughput
 
 Lookups have priority over fills and invalidations for a bank's macros, except
 that an operation step that has waited 16 cycles takes the next macro cycle.
-A lookup waits for its bank from its transfer until the bank reads it from its
-queue. While lookups wait for a bank in every cycle, the bank therefore reads
-at least 16 of them in every 17 cycles. Ports whose lookups wait for the same
-bank take turns, so while all four wait, the bank reads at least three lookups
-of each in every 16 cycles. These figures need each of the bank's results to
-leave its result buffer within two cycles. A port takes up to two bank results
-a cycle, one as its response and one into a park queue of four entries, and a
-result that has already waited goes to the park queue first. A result
-therefore waits longer only while its port meets results of two other banks
-that have waited, or its park queue is full. A range invalidation inside one
-2 MB page is applied in its hashed bank alone, so it is no bank conflict for
-lookups to the other banks.
+A lookup waits for its bank from the second edge after its transfer, when it
+enters the bank's queue, until the bank reads it. While lookups wait for a bank
+in every cycle, the bank therefore reads at least 16 of them in every 17
+cycles, whatever the ports send to the other banks. Ports whose lookups wait for
+the same bank take turns, so while all four wait, the bank reads at least three
+lookups of each in every 16 cycles. Lookups of a port wait for a bank in every
+cycle, for example, from the third edge of an interval in which that port
+offers a lookup of the bank at every edge and sends none to other banks. A
+range invalidation inside one 2 MB page is applied in its hashed bank alone,
+so it is no bank conflict for lookups to the other banks.
 
 A lookup that its bank has read is answered when its port's response register
-takes the result, one result a cycle on each port. While the ports whose
-lookups wait for a bank take results from no other bank, the answers keep the
-figures above. A port that also takes results from other banks answers them
-in turn, so answers can lag the reads, and over an interval in which lookups
-wait for the bank in every cycle the block answers 16 of them in every 17
-cycles (and, while all four ports wait, 3 of each port's in every 16) less the
-results that still wait for their ports at its end, at most 16 for each port.
+takes the result, one answer a cycle on each port. A result that its port does
+not answer at once waits in the top, which has room for the result of each of
+the port's 16 lookups, so a bank never waits for a port. While the ports whose
+lookups wait for a bank answer no lookups of other banks, the answers keep the
+figures above. A port that also answers other banks' lookups answers them in
+turn, so answers can lag the reads. Over an interval in which lookups wait for
+the bank in every cycle, the block answers 16 of them in every 17 cycles (and,
+while all four ports wait, 3 of each port's in every 16), less the lookups that
+the bank has read and that are still unanswered at the interval's end, at most
+16 for each port.
 
 The block sustains four lookups a cycle when the four lookups of each cycle go
-to four distinct banks, including while one fill a cycle arrives for banks that
-take no lookups at that time. A single port can stream one lookup a cycle into
-one bank.
+to four distinct banks and no invalidation is outstanding, including while one
+fill a cycle arrives for banks that take no lookups at that time. A single port
+can stream one lookup a cycle into one bank.
 
 Miss port
 ---------

@@ -81,10 +81,9 @@ E8, and the requester samples it at E9, so a lookup without bank conflict takes
      - hit select, region before 2 MB, PA; result register at the partition edge
    * - E6 to E7
      - top
-     - clamp; result buffer (a bypass FIFO, so an empty buffer passes the
-       result through); per-port round-robin over eight banks, the port's park
-       queue and the top's own answers; 9:1 select; one more bank head for the
-       port moves into the park queue
+     - clamp; per-port arbitration, where answers that have waited go first
+       and otherwise the results arriving from eight banks take turns; select;
+       every other arriving result is written into the port's result buffer
    * - E7 to E8
      - top
      - slot read, bank hit before 1 GB hit, PA assembly; response register
@@ -105,26 +104,23 @@ slots sit, and left the top's routing congested (run r35). The bank returns only
 PA[51:16] and permissions. A miss keeps its slot until the miss port has taken
 ``{ctx, VA[56:16]}`` from it.
 
-A result buffer holds the results of every port, in order, so its head can
-wait for a port whose arbiter serves other banks, and the results behind it
-wait too. Each cycle that a head waits costs its bank one read once the two
-cycles of slack in its credits are spent, because a bank that reads in every
-cycle also fills its buffer in every cycle. To keep the bank reading its
-queues for the other ports, each port's arbiter takes two heads a cycle: the
-one that it grants, and one more that moves into the port's park queue (four
-entries), which competes like a ninth bank. The park pick goes first to a head
-that has already waited, in round-robin order, and otherwise to the next head
-after the grant. Such a head comes from a buffer's stored entry, so its port is
-known early in the cycle and the pick adds little to the grant's path. A bank
-with idle cycles makes up its waits in them. A rail loss empties the park
-queues with the result buffers.
+Each port has a result buffer with one entry for each of its 16 slots. Every
+bank result for the port that its arbiter does not answer at once is written
+into its slot's entry at the edge after it arrives. A slot holds one lookup at
+a time, so an entry is written at most once before it is answered, and at most
+one bank writes it in a cycle. Each entry therefore selects from the eight
+banks' result buses, and the buffer never refuses a result, so a bank's
+results never wait for a port and its reads never stop for one. The arbiter
+takes waited answers first, the buffer's entries round robin and the top's own
+answers in turn with them, and gives the response register to an arriving
+result, round robin over the banks, only in a cycle with neither. A port with
+results waiting therefore answers one in every cycle. A slot counts as held by
+the banks until its answer, so the drain before power-down also waits for the
+buffers. A rail loss empties the buffers, a result that arrives in the cycle of
+the loss is dropped with them, and the slots become misses.
 
-The park queue costs about 2,600 cells in the top. Two designs that take every
-bank result as it arrives were tried and dropped (run r35): a buffer entry for
-every slot, written by any of eight banks in a cycle, added some 16,000 cells
-and left the top's placement with tens of thousands of tracks of overflow,
-and a park queue of 16 entries taking two heads a cycle added 15,000 cells
-and missed setup.
+The four buffers hold 2,624 bits, each behind an eight-way select from the
+banks' result buses.
 
 Credits
 ^^^^^^^
@@ -135,12 +131,13 @@ path crosses it.
 * Queue credits: the top counts free entries of each (port, bank) queue,
   ``BANK_QUEUE_DEPTH`` = 8 each. A credit is taken at E1 and returned by the
   bank's ``lk_pop`` when the entry leaves the queue at E4, through a register
-  at each side. The loop is six cycles, so depth 6 is the least that lets one
-  port stream into one bank.
-* Result credits: each bank counts free entries of its result buffer in the
-  top, ``RESULT_BUF_DEPTH`` = 8, and issues a lookup only with one in hand. The
-  top returns ``res_credit`` when an entry leaves its buffer. The loop is six
-  cycles, so a head may wait two cycles before the bank stops.
+  at each side. The loop is six cycles, and ``reqP_ready`` keeps two credits
+  in hand after a transfer, so depth 8 is the least that lets one port stream
+  into one bank.
+* Result credits: each bank holds ``RESULT_BUF_DEPTH`` = 8 credits for
+  results in flight to the top and issues a lookup only with one in hand. The
+  top takes every result as it arrives and returns ``res_credit`` at the next
+  edge. The loop is six cycles, so the credits never run out.
 * Operation credits: the sequencer counts free entries of each bank's
   operation FIFO, ``OP_FIFO_DEPTH`` = 4.
 
@@ -221,7 +218,7 @@ in the top (``atc_iso_clamp``), which holds it low while the banks are not on.
    * - ``res_credit``
      - in
      - 1
-     - one result buffer entry has been freed
+     - one result has been taken by the top
    * - ``op_valid``
      - in
      - 1
@@ -285,10 +282,10 @@ Top units
    * - ``atc_dispatch``
      - dispatch registers and queue credits
    * - ``atc_result_buf``
-     - one bank's result buffer and its credit return
+     - one port's result buffer, an entry for each slot
    * - ``atc_rsp_arb``
-     - one port's arbitration over eight banks, its park queue and the top's
-       own answers
+     - one port's arbitration over its result buffer, the top's own answers and
+       the eight banks
    * - ``atc_miss_arb``
      - miss port register and round-robin over 64 slots
    * - ``atc_maint_seq``

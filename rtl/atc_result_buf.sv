@@ -1,135 +1,126 @@
-// Result buffer of one bank, behind its clamp. An empty buffer passes the
-// bank's result straight to the arbiters, so a result without competition
-// loses no cycle. Each entry that leaves returns one credit to the bank. The
-// arbiters' pop comes late in the cycle, so it only selects between next
-// pointer and count values that are ready before it, and an arriving result
-// is written at the write pointer even when it leaves at once.
+// Result buffer of one response port, with an entry for each of the port's
+// slots. Every bank result for the port that its arbiter does not answer at
+// once is written into its slot's entry in the cycle it arrives, so a bank
+// never waits for a port. A slot has at most one lookup in the banks, so an
+// entry is never written twice before it is answered, and at most one bank
+// writes an entry in a cycle. The waiting entries are offered round robin.
 module atc_result_buf
   import atc_pkg::*;
-(
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic                in_valid,
-  input  logic [PORT_W-1:0]   in_port,
-  input  logic [SLOT_W-1:0]   in_slot,
-  input  logic                in_hit,
-  input  logic [PA_W-17:0]    in_pa,
-  input  logic [PERM_W-1:0]   in_perm,
-  input  logic                pop,
-  input  logic                flush,
-  output logic                head_valid,
-  output logic                head_held,
-  output logic [PORT_W-1:0]   held_port,
-  output logic [PORT_W-1:0]   head_port,
-  output logic [SLOT_W-1:0]   head_slot,
-  output logic                head_hit,
-  output logic [PA_W-17:0]    head_pa,
-  output logic [PERM_W-1:0]   head_perm,
-  output logic                res_credit
+#(
+  parameter int PORT = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 flush,
+  input  logic [NUM_BANKS-1:0] in_valid,
+  input  logic [PORT_W-1:0]    in_port [NUM_BANKS],
+  input  logic [SLOT_W-1:0]    in_slot [NUM_BANKS],
+  input  logic [NUM_BANKS-1:0] in_hit,
+  input  logic [PA_W-17:0]     in_pa [NUM_BANKS],
+  input  logic [PERM_W-1:0]    in_perm [NUM_BANKS],
+  input  logic [NUM_BANKS-1:0] answered,
+  input  logic                 take,
+  output logic                 wait_valid,
+  output logic [SLOT_W-1:0]    wait_slot,
+  output logic                 wait_hit,
+  output logic [PA_W-17:0]     wait_pa,
+  output logic [PERM_W-1:0]    wait_perm
 );
 
-  localparam int PTR_W = $clog2(RESULT_BUF_DEPTH);
-  localparam int COUNT_W = $clog2(RESULT_BUF_DEPTH + 1);
-  localparam logic [PTR_W-1:0] LAST = PTR_W'(RESULT_BUF_DEPTH - 1);
-
   typedef struct packed {
-    logic [PORT_W-1:0] port;
-    logic [SLOT_W-1:0] slot;
     logic              hit;
     logic [PA_W-17:0]  pa;
     logic [PERM_W-1:0] perm;
   } result_t;
 
-  result_t                     incoming;
-  result_t                     stored [RESULT_BUF_DEPTH];
-  result_t                     head;
-  logic [PTR_W-1:0]            read_ptr;
-  logic [PTR_W-1:0]            write_ptr;
-  logic [COUNT_W-1:0]          count;
-  logic                        empty;
-  logic                        write;
-  logic                        push_held;
-  logic                        push_popped;
-  logic [PTR_W-1:0]            write_next;
-  logic [PTR_W-1:0]            read_next;
-  logic [COUNT_W-1:0]          count_held;
-  logic [COUNT_W-1:0]          count_popped;
-  logic [RESULT_BUF_DEPTH-1:0] entry_clk;
+  logic [SLOTS_PER_PORT-1:0] arrive [NUM_BANKS];
+  logic [SLOTS_PER_PORT-1:0] arrive_any;
+  logic [SLOTS_PER_PORT-1:0] arrive_answered;
+  logic [SLOTS_PER_PORT-1:0] waiting;
+  logic [SLOTS_PER_PORT-1:0] pick;
+  logic [SLOTS_PER_PORT-1:0] entry_clk;
+  result_t                   incoming [SLOTS_PER_PORT];
+  result_t                   stored [SLOTS_PER_PORT];
+  result_t                   picked;
 
-  assign incoming.port = in_port;
-  assign incoming.slot = in_slot;
-  assign incoming.hit = in_hit;
-  assign incoming.pa = in_pa;
-  assign incoming.perm = in_perm;
+  // Arrivals by slot
+  always_comb begin
+    arrive_any = '0;
+    arrive_answered = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int s = 0; s < SLOTS_PER_PORT; s++) begin
+        arrive[b][s] = in_valid[b] && in_port[b] == PORT_W'(PORT) && in_slot[b] == SLOT_W'(s);
+      end
+      arrive_any = arrive_any | arrive[b];
+      arrive_answered = arrive_answered | (answered[b] ? arrive[b] : '0);
+    end
+  end
 
-  assign empty = count == '0;
-  assign write = in_valid && !flush;
-  assign push_held = write;
-  assign push_popped = write && !empty;
+  // Entries, one clock gate each, written at every arrival
+  always_comb begin
+    for (int s = 0; s < SLOTS_PER_PORT; s++) begin
+      incoming[s] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (arrive[b][s]) begin
+          incoming[s].hit = incoming[s].hit | in_hit[b];
+          incoming[s].pa = incoming[s].pa | in_pa[b];
+          incoming[s].perm = incoming[s].perm | in_perm[b];
+        end
+      end
+    end
+  end
 
-  // Entries, one clock gate each
-  for (genvar i = 0; i < RESULT_BUF_DEPTH; i++) begin : g_entry
+  for (genvar s = 0; s < SLOTS_PER_PORT; s++) begin : g_entry
     atc_clock_gate u_gate (
       .clk(clk),
-      .en(write && write_ptr == PTR_W'(i)),
+      .en(arrive_any[s]),
       .test_en(scan_en),
-      .gclk(entry_clk[i])
+      .gclk(entry_clk[s])
     );
 
     result_t data;
 
-    always_ff @(posedge entry_clk[i]) begin
-      data <= incoming;
+    always_ff @(posedge entry_clk[s]) begin
+      data <= incoming[s];
     end
 
-    assign stored[i] = data;
+    assign stored[s] = data;
   end
 
-  // Pointers
-  assign write_next = (write_ptr == LAST) ? '0 : write_ptr + PTR_W'(1);
-  assign read_next = (read_ptr == LAST) ? '0 : read_ptr + PTR_W'(1);
-  assign count_held = count + COUNT_W'(push_held);
-  assign count_popped = count + COUNT_W'(push_popped) - COUNT_W'(!empty);
-
+  // Waiting entries
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      read_ptr <= '0;
-      write_ptr <= '0;
-      count <= '0;
-    end else if (pop) begin
-      if (push_popped) begin
-        write_ptr <= write_next;
-      end
-      if (!empty) begin
-        read_ptr <= read_next;
-      end
-      count <= count_popped;
+      waiting <= '0;
     end else begin
-      if (push_held) begin
-        write_ptr <= write_next;
-      end
-      count <= count_held;
+      waiting <= (waiting & ~(take ? pick : '0)) | (arrive_any & ~arrive_answered);
     end
   end
 
-  // Head, bypassed when empty
-  assign head = empty ? incoming : stored[read_ptr];
-  assign head_valid = !empty || in_valid;
-  assign head_held = !empty;
-  assign held_port = stored[read_ptr].port;
-  assign head_port = head.port;
-  assign head_slot = head.slot;
-  assign head_hit = head.hit;
-  assign head_pa = head.pa;
-  assign head_perm = head.perm;
+  atc_rr_arbiter #(
+    .WIDTH(SLOTS_PER_PORT)
+  ) u_pick (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(waiting),
+    .advance(take),
+    .grant(pick)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_credit <= 1'b0;
-    end else begin
-      res_credit <= pop;
+  always_comb begin
+    picked = '0;
+    wait_slot = '0;
+    for (int s = 0; s < SLOTS_PER_PORT; s++) begin
+      if (pick[s]) begin
+        picked = picked | stored[s];
+        wait_slot = wait_slot | SLOT_W'(s);
+      end
     end
   end
+
+  assign wait_valid = waiting != '0;
+  assign wait_hit = picked.hit;
+  assign wait_pa = picked.pa;
+  assign wait_perm = picked.perm;
 
 endmodule

@@ -1,9 +1,9 @@
 // Lyndhurst-ATC, the always-on top with the eight bank partitions. Lookups
 // are registered and hashed at the ports, take a slot and search the 1 GB
 // entries, and are broadcast to the banks. Bank results pass the clamps and
-// the result buffers, are arbitrated per port, where a result that must wait
-// moves into the port's park queue, and are joined with their slots into the
-// response registers. The sequencer feeds fills and invalidations to the
+// go to their ports' arbiters, where a result that must wait is kept in its
+// slot's entry of the port's result buffer, and are joined with their slots
+// into the response registers. The sequencer feeds fills and invalidations to the
 // banks, and the power controller switches the banks' clocks, reset and clamps.
 module lyndhurst_atc
   import atc_pkg::*;
@@ -163,7 +163,13 @@ module lyndhurst_atc
   logic [NUM_PORTS-1:0]      result_hit;
   logic [PA_W-17:0]          result_pa [NUM_PORTS];
   logic [PERM_W-1:0]         result_perm [NUM_PORTS];
-  logic [NUM_BANKS-1:0]      bank_take [NUM_PORTS];
+  logic [NUM_BANKS-1:0]      bank_grant [NUM_PORTS];
+  logic [NUM_PORTS-1:0]      wait_valid;
+  logic [SLOT_W-1:0]         wait_slot [NUM_PORTS];
+  logic [NUM_PORTS-1:0]      wait_hit;
+  logic [PA_W-17:0]          wait_pa [NUM_PORTS];
+  logic [PERM_W-1:0]         wait_perm [NUM_PORTS];
+  logic [NUM_PORTS-1:0]      wait_take;
   logic [NUM_PORTS-1:0]      credit_any;
   logic [NUM_PORTS-1:0]      credit_spare;
 
@@ -189,15 +195,12 @@ module lyndhurst_atc
 
   bank_out_t            bank_raw [NUM_BANKS];
   bank_out_t            bank_out [NUM_BANKS];
-  logic [NUM_BANKS-1:0] head_valid;
-  logic [NUM_BANKS-1:0] head_held;
-  logic [PORT_W-1:0]    held_port [NUM_BANKS];
-  logic [PORT_W-1:0]    head_port [NUM_BANKS];
-  logic [SLOT_W-1:0]    head_slot [NUM_BANKS];
-  logic [NUM_BANKS-1:0] head_hit;
-  logic [PA_W-17:0]     head_pa [NUM_BANKS];
-  logic [PERM_W-1:0]    head_perm [NUM_BANKS];
-  logic [NUM_BANKS-1:0] head_pop;
+  logic [NUM_BANKS-1:0] res_valid;
+  logic [PORT_W-1:0]    res_port [NUM_BANKS];
+  logic [SLOT_W-1:0]    res_slot [NUM_BANKS];
+  logic [NUM_BANKS-1:0] res_hit;
+  logic [PA_W-17:0]     res_pa [NUM_BANKS];
+  logic [PERM_W-1:0]    res_perm [NUM_BANKS];
   logic [NUM_BANKS-1:0] res_credit;
 
   logic [NUM_BANKS-1:0] op_valid;
@@ -392,20 +395,22 @@ module lyndhurst_atc
     ) u_rsp_arb (
       .clk(clk),
       .rst_n(core_rst_n),
-      .scan_en(scan_en),
-      .flush(rail_loss),
-      .head_valid(head_valid),
-      .head_held(head_held),
-      .held_port(held_port),
-      .head_port(head_port),
-      .head_slot(head_slot),
-      .head_hit(head_hit),
-      .head_pa(head_pa),
-      .head_perm(head_perm),
+      .in_valid(res_valid),
+      .in_port(res_port),
+      .in_slot(res_slot),
+      .in_hit(res_hit),
+      .in_pa(res_pa),
+      .in_perm(res_perm),
+      .wait_valid(wait_valid[p]),
+      .wait_slot(wait_slot[p]),
+      .wait_hit(wait_hit[p]),
+      .wait_pa(wait_pa[p]),
+      .wait_perm(wait_perm[p]),
       .own_valid(own_valid[p]),
       .own_slot(own_slot[p]),
       .own_drop(own_drop[p]),
-      .bank_take(bank_take[p]),
+      .bank_grant(bank_grant[p]),
+      .wait_take(wait_take[p]),
       .own_grant(own_grant[p]),
       .result_valid(result_valid[p]),
       .result_slot(result_slot[p]),
@@ -413,6 +418,28 @@ module lyndhurst_atc
       .result_hit(result_hit[p]),
       .result_pa(result_pa[p]),
       .result_perm(result_perm[p])
+    );
+
+    atc_result_buf #(
+      .PORT(p)
+    ) u_result_buf (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .scan_en(scan_en),
+      .flush(rail_loss),
+      .in_valid(res_valid),
+      .in_port(res_port),
+      .in_slot(res_slot),
+      .in_hit(res_hit),
+      .in_pa(res_pa),
+      .in_perm(res_perm),
+      .answered(bank_grant[p]),
+      .take(wait_take[p]),
+      .wait_valid(wait_valid[p]),
+      .wait_slot(wait_slot[p]),
+      .wait_hit(wait_hit[p]),
+      .wait_pa(wait_pa[p]),
+      .wait_perm(wait_perm[p])
     );
 
     assign lk_slot[p*SLOT_W +: SLOT_W] = dispatch_slot[p];
@@ -425,41 +452,30 @@ module lyndhurst_atc
   // Bank side of the lookup path
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      head_pop[b] = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         bank_lk_valid[b][p] = dispatch_valid[p][b];
         port_pop[p][b] = bank_out[b].lk_pop[p];
-        head_pop[b] = head_pop[b] | bank_take[p][b];
       end
+      res_valid[b] = bank_out[b].res_valid;
+      res_port[b] = bank_out[b].res_port;
+      res_slot[b] = bank_out[b].res_slot;
+      res_hit[b] = bank_out[b].res_hit;
+      res_pa[b] = bank_out[b].res_pa;
+      res_perm[b] = bank_out[b].res_perm;
       op_pop[b] = bank_out[b].op_pop;
       inv_fin[b] = bank_out[b].inv_fin;
       init_done[b] = bank_out[b].init_done;
     end
   end
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_result
-    atc_result_buf u_result_buf (
-      .clk(clk),
-      .rst_n(core_rst_n),
-      .scan_en(scan_en),
-      .in_valid(bank_out[b].res_valid),
-      .in_port(bank_out[b].res_port),
-      .in_slot(bank_out[b].res_slot),
-      .in_hit(bank_out[b].res_hit),
-      .in_pa(bank_out[b].res_pa),
-      .in_perm(bank_out[b].res_perm),
-      .pop(head_pop[b]),
-      .flush(rail_loss),
-      .head_valid(head_valid[b]),
-      .head_held(head_held[b]),
-      .held_port(held_port[b]),
-      .head_port(head_port[b]),
-      .head_slot(head_slot[b]),
-      .head_hit(head_hit[b]),
-      .head_pa(head_pa[b]),
-      .head_perm(head_perm[b]),
-      .res_credit(res_credit[b])
-    );
+  // Result credits. Every result leaves for its port's arbiter or result
+  // buffer as it arrives, so each returns its credit at the next edge.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      res_credit <= '0;
+    end else begin
+      res_credit <= res_valid;
+    end
   end
 
   // 1 GB entries
