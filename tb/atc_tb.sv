@@ -3823,7 +3823,8 @@ module atc_tb;
   // answers over the whole interval are judged against the bank's figures, less the results that can still wait for
   // their ports at its end. The windows of 17 and 16 are reported: the bank's reads keep those figures, but a port's
   // response register takes one result a cycle, so a result that waits for its port is answered late.
-  task automatic mixed_bank_load(input string name, input int share [4], input int cycles, input bit need_port_windows);
+  task automatic mixed_bank_load(input string name, input int share [4], input int cycles, input bit need_port_windows,
+                                 input int warm_up = 100);
     int length;
     int answered;
     int port_answered [4];
@@ -3848,7 +3849,7 @@ module atc_tb;
     look_percent = 100;
 
     // warm-up, then edges recorded while the load goes on
-    wait_cycles(100);
+    wait_cycles(warm_up);
     for (int p = 0; p < 4; p++) begin
       bank_answers[p].delete();
       bank_waiting[p].delete();
@@ -3997,6 +3998,9 @@ module atc_tb;
     // one bank under a mixed load: port 0 on it alone and the others one lookup in ten, then all four half on it
     mixed_bank_load("one_port_mix_bank", '{100, 10, 10, 10}, 1200, 1'b0);
     mixed_bank_load("half_mix_bank", '{50, 50, 50, 50}, 1200, 1'b1);
+
+    // port 0 on it alone and the others one lookup in five, over a long interval
+    mixed_bank_load("long_mix_bank", '{100, 20, 20, 20}, 6000, 1'b0, 300);
 
     // All four ports into one bank, so that lookups wait for it in every cycle, while it applies fills and an
     // invalidation. Each window of 17 cycles must carry at least 16 of its responses, and the ports take turns,
