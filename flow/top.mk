@@ -45,7 +45,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 # Placement
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/top/place.tcl flow/top/port_stage.tcl flow/top/port_buffers.tcl flow/top/test_tree.tcl flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_SHARED)
+	@$(STAMP) $@ $< flow/top/place.tcl flow/top/result_buffers.tcl flow/top/port_stage.tcl flow/top/port_buffers.tcl flow/top/test_tree.tcl flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_SHARED)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP)/place.log)

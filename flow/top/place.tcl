@@ -31,12 +31,13 @@ set_dont_touch [get_cells *u_reset_sync.u_bypass.*]
 source flow/top/port_buffers.tcl
 
 # Placement
-# The spine holds some 30% of cell area. A target density of 0.5 spread the spine's mux logic and
-# improved setup in trial builds, but it also moved registers, hold buffers and clock buffers into
-# the north strip (3,466 cells against 2,412 in r17), which lies farthest from the VDD_AON bumps, and
-# sign-off's VDD_AON drop rose to 2.46% against the top's 2% (run r19). At 0.6 the trial build's
-# drop was 1.8%.
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# The spine holds most of the top's cells. A lower target density spreads them into the strips:
+# at 0.5 registers, hold buffers and clock buffers moved into the north strip, the farthest part
+# from the VDD_AON bumps, and sign-off's VDD_AON drop rose to 2.46% against the top's 2% (run r19).
+# With the result buffers at 0.6, some thousand of their cells went to the strips and the clock's
+# insertion rose to 630 ps; at 0.68 and above the spine's east end overflowed (run r40).
+global_placement -timing_driven -density 0.64 -pad_left 1 -pad_right 1
+source flow/top/result_buffers.tcl
 source flow/top/test_tree.tcl
 estimate_parasitics -placement
 repair_design

@@ -17,9 +17,11 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # take their M4 tracks, and M4, M6 and M7 hold no cell pins, so the twentieth held back on them
 # only narrowed the columns further: without it the same routes left no overflow on two of those
 # tops (r32), and M2 at 15% instead of a fifth still left one track. M4, M6 and M7 therefore keep
-# nothing back. The route stops on any overflow that leaves no free track, and make route-overflow
-# fails on any other.
-set_global_routing_layer_adjustment M2 0.2
+# nothing back. With the result buffers' selects at the spine's east end, a fifth held back on M2
+# left 1 to 6 tracks over there, every gcell with free tracks, and 15% left none on the same
+# placements, with no violation in detailed routing (run r40). The route stops on any overflow that
+# leaves no free track, and make route-overflow fails on any other.
+set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M5 0.15
