@@ -14,7 +14,10 @@ reviewer with only the requirements, the plan and :doc:`interface`, gave R3-1
 to R3-5 (on a first design with a buffer entry for every slot) and R4-1 to
 R4-5 (on the park queue). Release 1.6 also changes the top's grid, and a
 review of the changed Power section, by a reviewer with only the requirements
-and the plan, gave R5-1 to R5-4. Each row gives the failing case,
+and the plan, gave R5-1 to R5-4. Release 1.7 changes the result path once
+more, to a result buffer with an entry for every slot of each port, and a
+review of the changed plan, by a reviewer with only the requirements, the plan
+and :doc:`interface`, gave R6-1 to R6-6. Each row gives the failing case,
 its severity, the fix now in :doc:`plan` and :doc:`interface`, and the test or
 run that covers it.
 Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
@@ -326,9 +329,10 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - A buffer entry for every slot, written by any of eight banks in a
        cycle, costs about 11,000 cells more than the plan's count.
      - moderate
-     - Dropped for the park queue, about 2,600 cells; the sizes in
-       :doc:`plan` are counted again from the release run.
-     - Trial t01 of run r35 (72,272 cells at placement) and the release run
+     - Dropped for the park queue in release 1.6. Release 1.7 takes the
+       entry for every slot after all (R6-4), and the sizes in :doc:`plan`
+       are counted from its release run.
+     - Trial t01 of run r35; run r40 and the release run r41
    * - R3-5
      - The specification gave no STATE for a read just after ``presetn``
        alone, so a testbench could not check it.
@@ -341,16 +345,19 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
        send a tenth of their lookups to B: their results at B's head wait, B
        runs out of credits and reads 11 to 15 of its lookups in 17 cycles.
      - serious
-     - A port parks a second head each cycle, a head that has already waited
-       first, so a result leaves its buffer within two cycles unless its port
-       meets two other waiting heads. The figures are stated for reads.
-     - ``test=stream`` (``FIGURE one_port_mix_bank_reads_per_17_cycles``)
+     - Every result that its port does not answer at once waits in its
+       slot's entry of the port's result buffer, so a bank never waits for a
+       port (release 1.7). The figures are stated for reads, and for answers
+       over an interval.
+     - ``test=stream`` (``one_port_mix_bank`` and ``long_mix_bank``, whose
+       answers are judged over the interval)
    * - R4-2
      - A result of another port waiting ahead in the bank's buffer delays a
        lookup without bank conflict past 8 cycles.
      - moderate
-     - The Latency condition covers it: the result must be alone for its
-       port, and no result ahead of it may wait.
+     - No result waits ahead of another in a bank's path since release 1.7.
+       The Latency condition keeps the port's own share: the port must
+       answer no other lookup at the edge at which this one is due.
      - ``test=latency``
    * - R4-3
      - If a change of context alone did not count as a new page, a lookup of
@@ -363,7 +370,8 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
    * - R4-4
      - The plan's 8:1 select has no input for a parked result.
      - minor
-     - The select is 9:1 in :doc:`plan`.
+     - The select takes the result buffer, the top's own answers and the
+       eight banks in :doc:`plan`.
      - Equivalence of the top in sign-off
    * - R4-5
      - A STATE path cleared by ``presetn`` at any stage would read OFF after
@@ -402,3 +410,56 @@ Testbench runs are named by their plusargs (``test=NAME``) in ``tb/atc_tb.sv``.
      - minor
      - :doc:`plan` gives both figures and leaves the whole to sign-off.
      - Sign-off ``ir`` of run r39 (``VDD_SW`` at the workload)
+   * - R6-1
+     - After a fill the bank's queues stay backed up while one lookup a cycle
+       keeps arriving, so a later lookup takes 10 cycles with no fill being
+       applied in its life, and its port idle at the edges before its answer.
+       "No fill or invalidation is being applied" cannot be seen at the
+       ports.
+     - moderate
+     - :doc:`interface` (Latency) defines a bank conflict by what the ports
+       see: from an edge with no lookup of the bank unanswered and no fill or
+       invalidation for it outstanding, at most one lookup at each edge and
+       no fill or invalidation for the bank. The sentence on late answers is
+       dropped.
+     - ``test=latency`` (each phase starts from an idle block)
+   * - R6-2
+     - A walk of every bank, or a fill for a bank that takes lookups in 32 of
+       33 cycles, lowers four lookups a cycle, and "lookups wait" and
+       "reads" are not seen at the ports.
+     - moderate
+     - The four lookups a cycle need no invalidation outstanding. The read
+       figure keeps its premise, with an example that the ports show: a port
+       that offers a lookup of the bank at every edge and sends none to
+       other banks.
+     - ``test=workload``; ``test=stream`` (``long_mix_bank``)
+   * - R6-3
+     - With results buffered at the start of POWER_DOWN, the two round robins
+       of waited answers could put 21 answers ahead of a new lookup, past
+       the 20-cycle bound.
+     - moderate
+     - No fault: a slot counts as held by the banks until its answer, so the
+       drain ends only with the buffers empty, and :doc:`plan` says so.
+     - ``test=power``
+   * - R6-4
+     - 2,624 stored bits, each behind an eight-way select, take the top to
+       about 47,000 cells at synthesis, and the plan gave them no place.
+     - moderate
+     - :doc:`plan` gives their size and place: they lie at the spine's east
+       end at a placement density of 0.64, and any cell that placement puts
+       in a strip goes back to the spine (Floorplan). The sizes are counted
+       again from the release run.
+     - Run r40 (trial layouts of the top), the size check of run r41
+   * - R6-5
+     - A result that arrives in the cycle of a rail loss could be written at
+       the edge that empties the buffers and answer a reused slot.
+     - minor
+     - The clear wins: such a result is dropped and its slot becomes a miss.
+     - ``test=rail_loss``
+   * - R6-6
+     - With the six-cycle credit loop and two credits kept after a transfer,
+       a queue of depth 6 or 7 stalls a stream, so "depth 6 is the least" is
+       wrong.
+     - minor
+     - :doc:`plan` (Credits) gives depth 8 as the least.
+     - ``test=stream`` (one lookup a cycle into one bank)

@@ -386,12 +386,19 @@ fixed in the row next to its pin, since buffers left to the placer drifted up
 to 26 um along the north strip and their wires overflowed its top row (run
 r10). The top's M7 straps repeat the partitions' M7 pattern, so that a net
 crossing a partition on a free M7 track finds that track free in the strip.
-The spine holds some 30% of cell area, and the placer aims at a density of 0.6.
-At 0.5 it spread the spine's mux logic and setup improved, but registers, hold
-and clock buffers moved into the north strip, the farthest part from the
-``VDD_AON`` bumps, whose drop then failed the top's 2% (run r19). Global routing
-holds back 20% of M2 for the cells' pin access and 15% of M3 and M5 for the vias
-to M2 and M4. M4, M6 and M7 hold no pins and keep nothing back: the 5% held back
+The spine holds most of the top's cells, and the placer aims at a density of
+0.64. At 0.5 it spread the spine's mux logic and setup improved, but registers,
+hold and clock buffers moved into the north strip, the farthest part from the
+``VDD_AON`` bumps, whose drop then failed the top's 2% (run r19). The result
+buffers (about 2,800 um2 of registers and selects) lie at the spine's east end,
+near the arbiters. At 0.6 the placer put about a thousand of their cells into
+the strips, 100 um from the rest of their buffer, and the clock's insertion
+rose to 630 ps, while at 0.68 and above the spine's east end overflowed. The
+placement script therefore moves any that land in a strip back to the spine's
+edge before legalization (run r40). Global routing holds back 15% of M2 for the
+cells' pin access and 15% of M3 and M5 for the vias to M2 and M4. A fifth on
+M2 left 1 to 6 tracks over among the result buffers, each gcell with free
+tracks (run r40). M4, M6 and M7 hold no pins and keep nothing back: the 5% held back
 on them from run r18 left one track over in a few gcells of the M5 strap
 columns, where the via stacks already take M4 tracks (run r32). After hold
 repair the top is routed globally in full a second time, in a session of its
@@ -848,11 +855,16 @@ levels out again, so it rolls the change into ``rtl/`` and ``tb/``: the sources
 are, file for file, the patched copy that release 1.4's ECO was built from.
 
 Release 1.6 changes the RTL for three failing tests and lays both levels out
-again: the 1 GB hit that follows its entry and the park queues (Pipeline, and
-the reviews R3 and R4 in :doc:`design_review`), and the STATUS state code in
-the APB domain, which no longer has a reset, so that STATE keeps following the
-core through ``presetn`` as its synchroniser does. The test ports keep their
+again: the 1 GB hit that follows its entry (Pipeline), the park queues, which
+release 1.7 replaces (the reviews R3 and R4 in :doc:`design_review`), and the
+STATUS state code in the APB domain, which no longer has a reset, so that STATE
+keeps following the core through ``presetn`` as its synchroniser does. The test ports keep their
 constraints by mode, except that ``scan_en`` is now timed in ``scan_shift``.
+
+Release 1.7 changes the top's RTL once more and lays the top out again: each
+port's result buffer has an entry for every slot, so that a bank never waits
+for a port (Pipeline, and the review R6 in :doc:`design_review`). The
+partition's RTL and layout are those of release 1.6.
 
 
 Release 1.4 ECO
