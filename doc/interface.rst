@@ -353,7 +353,8 @@ cycles, whatever the ports send to the other banks. Ports whose lookups wait for
 the same bank take turns, so while all four wait, the bank reads at least three
 lookups of each in every 16 cycles. Lookups of a port wait for a bank in every
 cycle, for example, from the third edge of an interval in which that port
-offers a lookup of the bank at every edge and sends none to other banks. A
+offers a lookup of the bank at every edge and sends none to other banks, when
+every earlier lookup of the port has been answered before it starts. A
 range invalidation inside one 2 MB page is applied in its hashed bank alone,
 so it is no bank conflict for lookups to the other banks.
 
