@@ -158,8 +158,8 @@ each rail at points on the M9 straps under every pad
 (``signoff/lyndhurst_atc.sources.toml``), so the drops below hold only when
 the package connects every bump. The IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, 2.0% for the top and 0.4% for the partition at peak, as
-:doc:`plan` (Power) derives it. The release's sign-off run (r39,
-``runs/r39_release_1_6.rst``) drew 223.10 mW at the peak workload, of which
+:doc:`plan` (Power) derives it. The release's sign-off run (r41,
+``runs/r41_release_1_7.rst``) drew 223.99 mW at the peak workload, of which
 the eight partitions take 206.5 mW from ``VDD_SW`` (25.8 mW each, from the
 partition's own run), about 15 mA for each ``VDD_SW`` bump, and gave these
 drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
@@ -178,15 +178,15 @@ drops. ``make ir-rails`` adds the partition's drop to the top's for each rail.
      - 1.83%
      - 2.29%
    * - ``VDD_AON``
-     - 1.44%
+     - 1.86%
      - 
-     - 1.44%
-     - 1.80%
+     - 1.86%
+     - 2.32%
    * - ``VSS``
-     - 1.65%
+     - 1.49%
      - 0.26%
-     - 1.90%
-     - 2.38%
+     - 1.75%
+     - 2.19%
 
 The chip's regulator switches ``VDD_SW`` and must follow the four-phase
 handshake on ``pwr_off_req`` and ``pwr_good``, with its timing on
@@ -229,10 +229,10 @@ Clocks
 ``clk`` enters on the north edge 3 um from the north-east corner, where the
 clock generator should sit. A trunk runs down the east margin to the spine and
 along it to the eight partition clock gates and the top's registers. The flat
-timing check of the release run (r39, ``make flat-timing clock-tree``) measured
+timing check of the release run (r41, ``make flat-timing clock-tree``) measured
 the late arrival from the ``clk`` pin at every register and memory of both
 levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
-28.1 ps and skew 16.6 ps at the slow corner.
+15.9 ps and skew 22.6 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -242,20 +242,20 @@ levels. The limits are 595 ps of insertion and 100 ps of skew. Insertion keeps
      - partition registers
      - skew
    * - SS
-     - 484 to 567 ps
-     - 495 to 541 ps
-     - 83 ps
+     - 502 to 579 ps
+     - 513 to 545 ps
+     - 77 ps
    * - FF
-     - 315 to 384 ps
-     - 327 to 361 ps
-     - 69 ps
+     - 326 to 386 ps
+     - 340 to 362 ps
+     - 61 ps
 
 The chip's clock tree should take the ``clk`` pin as a sink with this
 insertion. The port budgets count from the mean clock arrival at the block's
-registers, about 509 ps after ``clk`` at SS in the top's own timing of run r39,
+registers, about 498 ps after ``clk`` at SS in sign-off's timing of run r41,
 and not from the ``clk`` pin. For example, the input budget of 380 ps on
 ``req0_va`` lets the data reach the pin up to 380 ps after the clock edge
-reaches the reference register, which is about 890 ps after the edge at
+reaches the reference register, which is about 880 ps after the edge at
 ``clk`` at SS. The SDC names the reference
 register of each budget with ``-reference_pin``, and the timing models include
 the insertion.
@@ -291,8 +291,8 @@ period, to every scan flop's SE pin and every clock gate's test enable of both
 levels on ``clk``, from a budget of 40% of the period. The 60 scan flops of the
 ``pclk`` chain keep their scan enable held in that mode, as ``test_mode`` is,
 so the tester must set ``scan_en`` for that chain before its first shift. In
-flat timing of run r39 ``scan_en`` meets setup by 3.84 ns at SS, so it must
-settle at the pin 2.17 ns before the shift or capture edge that it steers, and
+flat timing of run r41 ``scan_en`` meets setup by 3.67 ns at SS, so it must
+settle at the pin 2.33 ns before the shift or capture edge that it steers, and
 hold is met from a change at the edge itself. The scan
 flops (``SDFHx1``) have only an inverted output, so the data inverts at each
 link of a chain, and the pattern generator must use the chain order written by
@@ -303,18 +303,18 @@ clock is low and adds no shift cycle.
 Open items
 ----------
 
-Release 1.6 is the signed-off release (SIGNOFF PASS on the partition and on
-the top in run r39, at commit 97c1a02), and every one of the project's own
-checks passes on it. The figures in this page are release 1.6's. Its margins
+Release 1.7 is the signed-off release (SIGNOFF PASS on the partition and on
+the top in run r41, at commit 974d158), and every one of the project's own
+checks passes on it. The figures in this page are release 1.7's. Its margins
 that chip integration should know:
 
-* Flat setup over both levels keeps 10.0 ps in ``func`` at SS, from
-  ``u_bank4``'s result outputs into the result buffers and the response
-  ports' park entries, and the top's own sign-off reads 6.4 ps on the same
-  family. A chip-level change that slows the ``clk`` pin's arrival at the
-  partitions against the top's registers would use it up.
+* Flat setup over both levels keeps 13.6 ps in ``func`` at SS, inside each
+  partition (``u_maint.page_fields[19]`` to ``page_mask[17]``). The top's own
+  sign-off reads 14.5 ps, from the fill inputs into the sequencer's fill
+  entries, so a chip that delivers ``fill_*`` later than their 470 ps budget
+  would use it up.
 * Flat hold keeps 5.7 ps at FF, on a scan link inside each partition
-  (``runs/r39_release_1_6.rst``). A clock skew that the chip adds between the
+  (``runs/r41_release_1_7.rst``). A clock skew that the chip adds between the
   ``clk`` pin and the block's tree does not reach it, since both registers
   hang on the block's own tree.
 

@@ -313,7 +313,7 @@ waiting for ``inv_done``, with the slot snapshot) and ``atc_rr_arbiter``.
 Sizes
 -----
 
-.. list-table:: Cells of the release build (run r39)
+.. list-table:: Cells of the release build (run r41)
    :header-rows: 1
 
    * - level
@@ -328,14 +328,14 @@ Sizes
      - 19,744
    * - top
      - 34,000 (first estimate 17,000)
-     - 40,556
-     - 56,614
-     - 59,514
+     - 48,527
+     - 69,401
+     - 69,280
    * - block
      - about 177,000, 24 macros
-     - 159,796
-     - 189,790
-     - 217,466
+     - 167,767
+     - 202,577
+     - 227,232
 
 The top was first estimated at 17,000 cells. Its first synthesis gave 34,400,
 of which the 64 slots of tag, context and address are 5,500 flops, the 1 GB
@@ -345,15 +345,17 @@ buffers about 5,600. The plan's count of the tables had suggested 23,000 to
 allows 1.5 times that at synthesis. The queue depth of 8 brings the partition
 nearest its estimate of 20,000 cells (runs r01 and r02). Release 1.6's park
 queues and per-port 1 GB compare took the top to 40,556 cells at synthesis,
-within the size check's 51,000, and the block as placed is 7.2% over the
-requirement's 177,000 (2.7% in release 1.3).
+and release 1.7's result buffers, whose 2,624 bits each select from the eight
+banks, to 48,527, within the size check's 51,000. The block as placed is
+14.4% over the requirement's 177,000 (7.2% in release 1.6, 2.7% in release
+1.3).
 
 Placement adds the port buffers and the repeaters on the long nets across the
 spine (about 10,000 in the top), and the clock tree and hold repair add the
 rest. Until release 1.0 most of the top's routed cells beyond placement were
 hold buffers on scan links (11,697 in run r13); with the chains stitched by
-clock gate there are 130 of them and 195 lock-up latches (run r39), and the
-top's other 2,926 hold buffers pad functional paths, the partitions' boundary
+clock gate there are 112 of them and 181 lock-up latches (run r41), and the
+top's other 2,385 hold buffers pad functional paths, the partitions' boundary
 and the strips. 2,684 of the partition's cells are hold buffers, mostly on its
 input paths, memory pins and scan links. ``make cell-usage-top`` and ``make cell-usage-bank``
 count each stage's cells by purpose.

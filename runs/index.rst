@@ -693,6 +693,58 @@ The records below the table give the cause and the fix.
      - 0
      - 59,514
      - 9,744
+   * - r40
+     - top
+     - trial t20: the per-slot result buffers at release 1.6's settings;
+       flat insertion 630.0 ps and three fill inputs 131 ps short
+     - -132.0
+     - -249.9
+     - +7.7
+     - 2
+     - 0
+     - 71,130
+     - 11,554
+   * - r40
+     - top
+     - trial t28: density 0.75
+     - +24.4
+     - 0
+     - +10.3
+     - 59
+     - 0
+     - 68,702
+     - 10,674
+   * - r40
+     - top
+     - trial t40: density 0.64, strip cells of the result buffers moved back
+       to the spine, 15% of M2 held back
+     - +12.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 69,280
+     - 10,701
+   * - r41
+     - bank
+     - sign-off of release 1.7: SIGNOFF PASS (release 1.6's partition)
+     - +5.5 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 19,744
+     - 3,224
+   * - r41
+     - top
+     - sign-off of release 1.7: SIGNOFF PASS, every own check passed
+     - +14.5 (sign-off)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 69,280
+     - 10,701
 
 Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r03_top_first_placement`, :doc:`r04_top_rtl_timing`,
@@ -710,6 +762,6 @@ Records: :doc:`r01_bank_first_pass`, :doc:`r02_queue_depth`,
 :doc:`r32_boundary_and_route`, :doc:`r33_release_1_5`,
 :doc:`r34_partition_hold_padding`, :doc:`r35_result_path_and_scan_enable`,
 :doc:`r36_release_1_6`, :doc:`r38_top_grid_and_route`,
-:doc:`r39_release_1_6`.
+:doc:`r39_release_1_6`, :doc:`r40_result_buffers`, :doc:`r41_release_1_7`.
 Figures from the sign-off command are also in ``runs/signoff.csv``, which it
 writes with ``--record``.

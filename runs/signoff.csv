@@ -7,10 +7,13 @@ atc_bank,bench_half_mix_bank_port_responses_per_16_cycles,3
 atc_bank,bench_half_mix_bank_responses_per_17_cycles,15
 atc_bank,bench_half_mix_bank_responses_per_cycle,0.999
 atc_bank,bench_hit_latency_cycles,8
+atc_bank,bench_long_mix_bank_port_responses_per_16_cycles,1
+atc_bank,bench_long_mix_bank_responses_per_17_cycles,11
+atc_bank,bench_long_mix_bank_responses_per_cycle,1
 atc_bank,bench_lookups_per_cycle,4
-atc_bank,bench_one_port_mix_bank_responses_per_17_cycles,12
-atc_bank,bench_one_port_mix_bank_responses_per_cycle,0.997
-atc_bank,bench_own_answer_latency_cycles,9
+atc_bank,bench_one_port_mix_bank_responses_per_17_cycles,14
+atc_bank,bench_one_port_mix_bank_responses_per_cycle,0.998
+atc_bank,bench_own_answer_latency_cycles,10
 atc_bank,bench_stream_lookups_per_cycle,1
 atc_bank,cell_area_um2,3223.92
 atc_bank,core_area_um2,10539.6
@@ -32,21 +35,24 @@ lyndhurst_atc,bench_half_mix_bank_port_responses_per_16_cycles,3
 lyndhurst_atc,bench_half_mix_bank_responses_per_17_cycles,15
 lyndhurst_atc,bench_half_mix_bank_responses_per_cycle,0.999
 lyndhurst_atc,bench_hit_latency_cycles,8
+lyndhurst_atc,bench_long_mix_bank_port_responses_per_16_cycles,1
+lyndhurst_atc,bench_long_mix_bank_responses_per_17_cycles,11
+lyndhurst_atc,bench_long_mix_bank_responses_per_cycle,1
 lyndhurst_atc,bench_lookups_per_cycle,4
-lyndhurst_atc,bench_one_port_mix_bank_responses_per_17_cycles,12
-lyndhurst_atc,bench_one_port_mix_bank_responses_per_cycle,0.997
-lyndhurst_atc,bench_own_answer_latency_cycles,9
+lyndhurst_atc,bench_one_port_mix_bank_responses_per_17_cycles,14
+lyndhurst_atc,bench_one_port_mix_bank_responses_per_cycle,0.998
+lyndhurst_atc,bench_own_answer_latency_cycles,10
 lyndhurst_atc,bench_stream_lookups_per_cycle,1
-lyndhurst_atc,cell_area_um2,9744.21
+lyndhurst_atc,cell_area_um2,10700.6
 lyndhurst_atc,core_area_um2,120246
 lyndhurst_atc,die_area_um2,121834
 lyndhurst_atc,excepted_endpoints,108
 lyndhurst_atc,exceptions,11
-lyndhurst_atc,hold_slack_ns,0.007541
+lyndhurst_atc,hold_slack_ns,0.009744
 lyndhurst_atc,max_delays_ns,0.941
 lyndhurst_atc,period_ns,0.941
-lyndhurst_atc,power_mw,223.095
-lyndhurst_atc,setup_slack_ns,0.006443
-lyndhurst_atc,synth_cells,40556
-lyndhurst_atc,timed_endpoints,96034
-lyndhurst_atc,wire_length_um,1.05025e+06
+lyndhurst_atc,power_mw,223.99
+lyndhurst_atc,setup_slack_ns,0.014502
+lyndhurst_atc,synth_cells,48527
+lyndhurst_atc,timed_endpoints,89074
+lyndhurst_atc,wire_length_um,1.31813e+06
