@@ -330,10 +330,12 @@ A lookup meets no bank conflict when there is an earlier edge at which no
 lookup of its bank was unanswered and no fill or invalidation that reaches the
 bank was outstanding, and from that edge until the lookup's answer the bank
 was sent at most one lookup at each edge and no fill or invalidation that
-reaches it. A fill reaches the bank that its address hashes to, and it counts
-as outstanding for 1,024 cycles after its transfer. An invalidation inside one
-2 MB page reaches that page's bank and any other invalidation reaches every
-bank, and it is outstanding until ``inv_done`` acknowledges it.
+reaches it. A fill reaches the bank that its address hashes to, and it is
+outstanding until 1,024 cycles after the later of its transfer and the
+``inv_done`` of the last invalidation ahead of it in the stream (see Fills).
+An invalidation inside one 2 MB page reaches that page's bank and any other
+invalidation reaches every bank, and it is outstanding until ``inv_done``
+acknowledges it.
 
 While the banks are off, the top answers the lookups of each port at one a cycle
 and takes the lookups that a port holds in turn. In the states OFF, POWER_UP,

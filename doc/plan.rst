@@ -258,10 +258,19 @@ word, the 256 region sets and then the 64 2 MB sets, in 320 cycles, and then
 raises ``init_done``. Operation codes 6 and 7 act as 5.
 
 ``op_pop`` pulses when an operation moves from the FIFO into the engine, so a
-bank holds up to five operations. The read and the write of a
-read-modify-write each wait for a free macro cycle under the 16-cycle rule.
-A read-modify-write takes four cycles from read to write when no lookups
-compete, and a walk spends one more cycle copying the bitmap.
+bank holds up to five operations. The read and the write of a read-modify-write
+each wait for a free macro cycle under the 16-cycle rule. A read-modify-write
+takes four cycles from read to write when no lookups compete, and a walk spends
+one more cycle copying the bitmap. With lookups competing it takes at most 36
+cycles: 17 for the read, two, and 17 for the write. Once every invalidation
+ahead of a fill has pulsed ``inv_done``, only fills are ahead of it: at most
+five held in its bank and one in the sequencer's queue, and a head fill for
+another bank waits for at most one of that bank's read-modify-writes (a 1 GB
+fill for at most 17 cycles). So the fill is applied within seven
+read-modify-writes, under 300 cycles, well inside the 1,024 cycles that
+:doc:`interface` (Latency) counts it outstanding from the later of its transfer
+and that ``inv_done``. A fill behind a walk can be applied long after its
+transfer.
 
 Top units
 ---------
